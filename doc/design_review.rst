@@ -150,12 +150,17 @@ Faults and weaknesses found by the project
      - a scratch checker during design, then ``timeout`` and ``random_a``
    * - P2
      - Events that touch the buckets of the entry in flight in every
-       commit window can hold back its move into the reserved stash slot,
-       and the sweep and retries wait behind it.
+       commit window hold back its move into the reserved stash slot, and
+       the sweep and stash retries wait behind it.
      - minor
-     - None. It needs the same two buckets in almost every frame at the
+     - None. The specification (Background work) sets no bound on it. It
+       needs records on the same two buckets in almost every frame at the
        rated load, which the hash makes unlikely. Listed as open.
-     - not covered by a test
+     - ``burst`` (held move). 8,000 records of another type on one pair at
+       the rated load held the move for the whole stream: ``STATUS.CHAIN``
+       was high at every poll inside it, the last 23,840 cycles in, 2,667
+       operations were cancelled and no sweep pass completed. The move was
+       done 38 cycles after the last record.
    * - P3
      - A request from the bridge still high when ``rst_n`` is released
        would be taken as a new access.

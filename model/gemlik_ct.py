@@ -174,6 +174,9 @@ class Entry:
     # step will time it out) or unsure (its presence or fields depend on timing).
     state: str = "live"
     in_bucket: bool = False
+    # (way, bucket, slot) where the entry is known to sit, with slot None where only the
+    # bucket is known, or None
+    place: tuple = None
     stale_nows: set = field(default_factory=set)
     order_free: bool = False
     may_timeout: bool = False
@@ -223,6 +226,11 @@ class Model:
         self.risky = 0
         self.settle_max = 0
         self.touched = {}
+        # chains worked out step by step since the last settle, the buckets their
+        # operations touch and the now their age checks use
+        self.exact_chains = 0
+        self.exact_reach = set()
+        self.exact_now = None
         self.pending_chains = []
         self.stretch = 0
         # possible starts of the latest pass, each with the EPOCH values it may have latched
@@ -356,6 +364,8 @@ class Model:
         for members, buckets in self._components(list(self.entries.values())):
             if any(entry.state not in ("live", "held") for entry in members):
                 return None
+            if all(entry.place is not None for entry in members):
+                continue
             if len(members) > 4:
                 if len(buckets) != 2:
                     return None
@@ -577,14 +587,17 @@ class Model:
         self._activity()
         self.reset_pass = False
         self.records_issued += 1
+        hashes = record.hashes()
+        if self.exact_chains and ((record.ts >> 4) != self.exact_now
+                                  or {(0, hashes.i0), (1, hashes.i1)} & self.exact_reach):
+            self._disturb_exact()
         self._set_now(record.ts >> 4)
         self._bump("events")
-        hashes = record.hashes()
         self._touch(hashes)
         if not self.sweep_idle:
             self._widen("sweep_skips")
             self._widen("bg_drops")
-        if self.risky or self._stash_upper() > 0:
+        if self.risky > self.exact_chains or min(self.settle_max, len(self.entries)) > 0:
             self._widen("bg_drops")
         self._update_staleness()
         if record.rtype not in (SYN,) + CLOSE_TYPES:
@@ -616,6 +629,7 @@ class Model:
         self._count(hashes.src).known = False
 
     def _forget(self, entry):
+        entry.place = None
         count = self._count(entry.src)
         if entry.state in ("stale", "doomed"):
             count.pending -= 1
@@ -669,11 +683,142 @@ class Model:
             self.entries[(hashes.i0, hashes.fp)] = entry
             return
         self._bump("syn_new")
-        if risky:
+        place = self._free_place(hashes.i0, hashes.i1)
+        if place not in (None, "full"):
+            entry.place = place
+            entry.in_bucket = True
+        elif place == "full" and self._exact_chain(hashes, entry):
+            pass
+        elif risky:
             self._risky_insert(hashes, entry)
         else:
             entry.in_bucket = True
         self.entries[(hashes.i0, hashes.fp)] = entry
+
+    # Placement, known while every entry that may use a bucket was put there by a known step
+
+    def _occupants(self, way, bucket):
+        slots = {}
+        for entry in self.entries.values():
+            if (entry.i1 if way else entry.i0) != bucket:
+                continue
+            if entry.place is None or entry.place[2] is None or entry.state not in ("live", "held"):
+                return None
+            if entry.place[:2] == (way, bucket):
+                slots[entry.place[2]] = entry
+        return slots
+
+    def _free_place(self, i0, i1):
+        for way, bucket in ((0, i0), (1, i1)):
+            slots = self._occupants(way, bucket)
+            if slots is None:
+                return None
+            for slot in (0, 1):
+                if slot not in slots:
+                    return (way, bucket, slot)
+        return "full"
+
+    def _lifted_stale(self, entry):
+        return self._is_stale(entry.stamp)
+
+    # A record that may cancel a step or change the age it checks leaves the chain open
+    def _disturb_exact(self):
+        self._bump("chain_stash", 0, self.exact_chains)
+        self._widen("bg_drops")
+        for members, buckets in self._components(list(self.entries.values())):
+            if not buckets & self.exact_reach:
+                continue
+            for member in members:
+                member.in_bucket = False
+                member.place = None
+                if member.state == "held":
+                    self._make_stale(member)
+                elif member.state == "doomed":
+                    member.state = "stale"
+        self.exact_chains = 0
+        self.exact_reach = set()
+        self.exact_now = None
+
+    def _exact_chain(self, hashes, entry):
+        """Works out a chain whose every step is fixed by known places, and applies it."""
+        if (self.risky or self.settle_max or self.poisoned
+                or not (self.sweep_idle or self.config["timeout"] == 0)):
+            return False
+        order = [(0, hashes.i0, 0), (0, hashes.i0, 1), (1, hashes.i1, 0), (1, hashes.i1, 1)]
+        residents = {}
+        for way, bucket in ((0, hashes.i0), (1, hashes.i1)):
+            for slot, member in self._occupants(way, bucket).items():
+                residents[(way, bucket, slot)] = member
+        ages = [age(self.now, residents[place].stamp) for place in order]
+        victim_place = order[ages.index(max(ages))]
+        places = {member.key: member.place for member in self.entries.values() if member.place}
+        by_place = {place: key for key, place in places.items()}
+        moving = residents[victim_place]
+        del places[moving.key]
+        places[entry.key] = victim_place
+        by_place[victim_place] = entry.key
+        keyed = {member.key: member for member in self.entries.values()}
+        keyed[entry.key] = entry
+        doomed = []
+        reach = set()
+        where = victim_place
+        for _ in range(MAX_CHAIN):
+            reach |= {(0, moving.i0), (1, moving.i1)}
+            if self._is_stale(moving.stamp):
+                doomed.append(moving)
+                break
+            way = 1 - where[0]
+            bucket = moving.i1 if way else moving.i0
+            slots = self._occupants(way, bucket)
+            if slots is None:
+                return False
+            filled = {slot: keyed[by_place[(way, bucket, slot)]]
+                      for slot in (0, 1) if (way, bucket, slot) in by_place}
+            if len(filled) < 2:
+                # the slot taken in an empty bucket is not fixed, so that place stays unknown
+                if filled:
+                    slot = 1 - next(iter(filled))
+                    places[moving.key] = (way, bucket, slot)
+                    by_place[(way, bucket, slot)] = moving.key
+                else:
+                    places[moving.key] = (way, bucket, None)
+                moving = None
+                break
+            slot = 1 if age(self.now, filled[1].stamp) > age(self.now, filled[0].stamp) else 0
+            lifted = filled[slot]
+            places[moving.key] = (way, bucket, slot)
+            by_place[(way, bucket, slot)] = moving.key
+            if self._lifted_stale(lifted):
+                del places[lifted.key]
+                doomed.append(lifted)
+                moving = None
+                break
+            moving = lifted
+            where = (way, bucket, slot)
+        else:
+            return False
+        for member in self.entries.values():
+            if member.place is not None:
+                member.place = places.get(member.key)
+            if member.key in places:
+                member.in_bucket = True
+        entry.place = places[entry.key]
+        entry.in_bucket = True
+        for victim in doomed:
+            victim.place = None
+            victim.state = "doomed"
+            victim.stale_nows = {self.now}
+            count = self._count(victim.src)
+            count.pending += 1
+            if victim.src in self.recent_sources:
+                count.mixed = True
+            victim.order_free = self.recent_alarm
+            self._bump("timeout", 0, 1)
+        self.risky += 1
+        self.exact_chains += 1
+        self.exact_reach |= reach
+        self.exact_now = self.now
+        return True
 
     def _risky_unknown(self, hashes):
         self.risky += 1
@@ -682,6 +827,7 @@ class Model:
         for members, _ in self._component_of(hashes.i0, hashes.i1, list(self.entries.values())):
             for member in members:
                 member.in_bucket = False
+                member.place = None
                 if member.state == "held":
                     self._make_stale(member)
 
@@ -712,6 +858,7 @@ class Model:
                 self.risky += 1
                 self._widen("bg_drops")
                 entry.in_bucket = True
+                entry.place, victim.place = victim.place, None
                 return
         if calm and all(member.state == "live" for member in members):
             self.risky += 1
@@ -720,6 +867,7 @@ class Model:
             self._bump("chain_stash", 0, 1)
             for member in members:
                 member.in_bucket = False
+                member.place = None
             return
         self._risky_unknown(hashes)
 
@@ -744,11 +892,15 @@ class Model:
         self.pending_chains = []
         self.touched = {}
         self.risky = 0
+        self.exact_chains = 0
+        self.exact_reach = set()
+        self.exact_now = None
         components = self._components(list(self.entries.values()))
-        self.settle_max = sum(max(0, len(members) - 4) for members, _ in components)
+        self.settle_max = sum(min(sum(member.place is None for member in members), max(0, len(members) - 4))
+                              for members, _ in components)
         for members, _ in components:
             for member in members:
-                member.in_bucket = len(members) <= 4
+                member.in_bucket = len(members) <= 4 or member.place is not None
 
     def _flush(self):
         self.flushed = True
@@ -799,10 +951,11 @@ class Model:
 
     # Batches of records whose cross-lane order is free
 
-    def _signature(self, skip=("notes", "step", "batch")):
+    def _signature(self, skip=("notes", "step", "batch"), blind=()):
         def canon(value):
             if is_dataclass(value):
-                return tuple(canon(getattr(value, item.name)) for item in fields(value))
+                return tuple(canon(getattr(value, item.name)) for item in fields(value)
+                             if item.name not in blind)
             if isinstance(value, dict):
                 return tuple(sorted((canon(key), canon(item)) for key, item in value.items()))
             if isinstance(value, (set, frozenset)):
@@ -844,7 +997,7 @@ class Model:
                     for record in lanes[0] + lanes[1]:
                         self._issue(record)
                     return
-                cells[(first, second)] = list(reached.values())
+                cells[(first, second)] = self._merge_places(list(reached.values()))
         finals = cells[(len(lanes[0]), len(lanes[1]))]
         notes = list(self.notes)
         for branch in finals:
@@ -856,6 +1009,23 @@ class Model:
         self.notes = notes
         if len(finals) > 1:
             self._note("the outcome depends on the order of records taken in the same cycle on both lanes")
+
+    # Orders that differ only in where entries sit leave those places unknown
+    @staticmethod
+    def _merge_places(branches):
+        groups = {}
+        for branch in branches:
+            groups.setdefault(branch._signature(blind=("place", "in_bucket")), []).append(branch)
+        merged = []
+        for group in groups.values():
+            base = group[0]
+            for ident, entry in base.entries.items():
+                versions = [other.entries[ident] for other in group]
+                if any(version.place != entry.place for version in versions):
+                    entry.place = None
+                entry.in_bucket = all(version.in_bucket for version in versions)
+            merged.append(base)
+        return merged
 
     def _join(self, branches):
         base = copy.deepcopy(branches[0])
@@ -908,6 +1078,8 @@ class Model:
                     record[1] = None
             elif name == "pending_chains":
                 base.pending_chains = []
+            elif name == "exact_reach":
+                base.exact_reach = set().union(*values)
             else:
                 base.poisoned = True
         return base

@@ -716,6 +716,21 @@ def case_counters():
         case.checkpoint()
     case.counters(scanner)
 
+    case.comment("RATIO 128 with the counts summing past 2**31: the top bits of the product decide, "
+                 "so a failure count just below the success count never alarms and one equal to it does")
+    case.write(gct.REG_RATIO, 128)
+    case.write(gct.REG_FAIL_MIN, 16)
+    case.write(gct.REG_REARM, 0)
+    for src, success, failure in ((0x2B1, 0x80000010, 0x1F), (0x2B2, 0xA0000000, 0x3FFFFFFF),
+                                  (0x2B3, 0x80000000, 0x7FFFFFFF)):
+        case.write(gct.REG_CNT_SOURCE, src)
+        case.write(gct.REG_CNT_SUCCESS, success)
+        case.write(gct.REG_CNT_FAILURE, failure)
+        outcome(keys.conn(*keys.pair(), src), "rst")
+        now += 1
+        case.checkpoint()
+        case.counters(src)
+
     case.comment("alarm_ready low: four alarms wait in the queue, later ones are dropped and counted")
     case.write(gct.REG_FAIL_MIN, 1)
     case.write(gct.REG_REARM, 0)
@@ -890,6 +905,184 @@ def case_displace():
     case.stats(("timeout", "success", "failure"))
 
     case.read(gct.REG_STATUS)
+    for src in sorted(case.model.counters):
+        case.counters(src)
+    case.end()
+    return case
+
+
+# chain.hex
+
+def case_chain():
+    case = Case("chain", "chain steps: the age check of a lifted entry, the first frame of the commit "
+                         "window, the in-flight compare and refreshes in the stash")
+    keys = KeyFactory(0x1F01)
+    rng = random.Random(0x1F02)
+    sources = [0x0D1, 0x1D2, 0x2D3, 0x3D4]
+    spare = keys.single(sources)
+    stream_length = 24
+
+    def lifted_scenario(base, way, slot, stale_check):
+        """A full pair (a, b) whose oldest entry has its other bucket c full, with the older
+        entry of c in the given way and slot. Returns the entries and the stream key."""
+        a, b = keys.pair()
+        if way:
+            c = keys.free_bucket(keys.used_i1 | {b})
+            d = keys.free_bucket(keys.used_i0 | {a})
+            x = keys.free_bucket(keys.used_i1 | {b, c})
+            fillers = [keys.conn(d, x, rng.choice(sources)) for _ in range(2)]
+            pair = [keys.conn(d, c, rng.choice(sources)) for _ in range(2)]
+            moved = keys.conn(a, c, rng.choice(sources))
+            stream = keys.conn(d, keys.free_bucket(keys.used_i1 | {b, c, x}), rng.choice(sources))
+        else:
+            c = keys.free_bucket(keys.used_i0 | {a})
+            y = keys.free_bucket(keys.used_i1 | {b})
+            fillers = []
+            pair = [keys.conn(c, y, rng.choice(sources)) for _ in range(2)]
+            moved = keys.conn(c, b, rng.choice(sources))
+            stream = keys.conn(keys.free_bucket(keys.used_i0 | {a, c}), y, rng.choice(sources))
+        residents = [keys.conn(a, b, rng.choice(sources)) for _ in range(3)]
+        syn = keys.conn(a, b, rng.choice(sources))
+        older, younger = pair if slot == 0 else pair[::-1]
+        age_text = "a stale entry" if stale_check else "an entry"
+        case.comment(f"way-{way} bucket {c} holds {age_text} in slot {slot} and a younger one, and the "
+                     f"oldest entry of the full pair ({a}, {b}) has its other bucket there")
+        for conn in fillers:
+            case.record(0, conn.syn(ts_of(base)))
+        case.record(0, pair[0].syn(ts_of(base)))
+        case.record(0, pair[1].syn(ts_of(base + 6 * (1 - slot))))
+        if slot:
+            case.record(1, younger.syn(ts_of(base + 6)))
+        case.record(1, moved.syn(ts_of(base + 10)))
+        for conn in residents:
+            case.record(0, conn.syn(ts_of(base + 18)))
+        case.settle()
+        return older, fillers + [younger, moved] + residents + [syn], syn, stream
+
+    def close_all(conns, now):
+        for number, conn in enumerate(conns):
+            case.record(number & 1, conn.close((SYN_ACK, RST, ICMP)[number % 3], ts_of(now)))
+        case.checkpoint()
+
+    case.comment("TIMEOUT 25 and EPOCH 400: a pass ends at now 500, and no other starts before the "
+                 "last section")
+    case.write(gct.REG_TIMEOUT, 25)
+    case.write(gct.REG_EPOCH, 400)
+    case.record(1, spare.other(0x0005, ts_of(500)))
+    case.flush()
+    for name in ("sweep_passes", "sweep_late", "sweep_skips", "bg_drops"):
+        case.write(gct.STAT_ADDRESS[name], 0)
+
+    for index, (way, slot) in enumerate(((1, 0), (1, 1), (0, 0), (0, 1))):
+        base = 501 + 40 * index
+        now = base + 26
+        stale, others, syn, stream = lifted_scenario(base, way, slot, True)
+        case.comment("a SYN displaces the oldest entry, whose chain step closes the stale entry that it "
+                     "lifts. Records of another type on that entry's other bucket follow, and they would "
+                     "cancel any further step that carried it on")
+        case.record(0, syn.syn(ts_of(now)), no_wait=True)
+        for number in range(stream_length):
+            case.record(0, stream.other(OTHER_TYPES[number % len(OTHER_TYPES)], ts_of(now)),
+                        no_wait=number < stream_length - 1)
+        case.checkpoint()
+        case.stats(("bg_drops", "timeout", "chain_stash", "syn_new"))
+        case.read(gct.REG_STATUS)
+        case.comment("the stale entry is gone, and every other entry is found where the chain left it")
+        case.record(1, stale.syn_ack(ts_of(now)))
+        close_all(others, now)
+        case.stats(("success", "failure", "unmatched", "timeout", "bg_drops"))
+        case.read(gct.REG_STATUS)
+
+    case.comment("TIMEOUT 0: the lifted entry is never stale, so the chain carries it on")
+    case.write(gct.REG_TIMEOUT, 0)
+    now = 700
+    for way, slot in ((1, 0), (1, 1), (0, 0), (0, 1)):
+        lifted, others, syn, _ = lifted_scenario(now - 26, way, slot, False)
+        case.record(0, syn.syn(ts_of(now)))
+        case.checkpoint()
+        case.stats(("timeout", "chain_stash", "syn_new"))
+        case.read(gct.REG_STATUS)
+        close_all([lifted] + others, now)
+        case.stats(("success", "failure", "unmatched", "timeout"))
+
+    case.comment("first frame of the commit window: the oldest entry of a full pair sits in way 1, and "
+                 "its way-0 bucket has one free slot. A SYN on that bucket follows the displacing SYN "
+                 "after a few idle cycles, so in one of the trials it is issued in the frame before the "
+                 "chain step and must cancel it")
+    for gap in range(6):
+        a, b = keys.pair()
+        target = keys.free_bucket(keys.used_i0 | {a}, 0, 127) | (gap & 1) << 9
+        while target in keys.used_i0:
+            target = keys.free_bucket(keys.used_i0 | {a}, 0, 127) | (gap & 1) << 9
+        other = keys.free_bucket(keys.used_i1 | {b})
+        tenants = [keys.conn(target, other, rng.choice(sources)) for _ in range(2)]
+        moved = keys.conn(target, b, rng.choice(sources))
+        residents = [keys.conn(a, b, rng.choice(sources)) for _ in range(3)]
+        syn = keys.conn(a, b, rng.choice(sources))
+        late = keys.conn(target, keys.free_bucket(keys.used_i1 | {b, other}), rng.choice(sources))
+        for conn in tenants + [moved]:
+            case.record(0, conn.syn(ts_of(now - 10)))
+        case.record(1, tenants[1].syn_ack(ts_of(now)))
+        for conn in residents:
+            case.record(0, conn.syn(ts_of(now)))
+        case.settle()
+        case.record(0, syn.syn(ts_of(now)), no_wait=True)
+        if gap:
+            case.idle(gap)
+        case.record(0, late.syn(ts_of(now)))
+        case.checkpoint()
+        case.stats(("syn_new", "timeout"))
+        close_all([late, moved, tenants[0]] + residents + [syn], now)
+        case.stats(("success", "failure", "unmatched"))
+
+    case.comment("in-flight compare: keys with the fingerprint of each entry of a bouncing chain but "
+                 "other buckets are new entries, not refreshes")
+    group = keys.group(5, sources)
+    twins = []
+    for conn in group:
+        while True:
+            i0 = keys.free_bucket(keys.used_i0 | {group[0].i0})
+            init_low = keys.rng.randint(0, 1)
+            key = keys.solver.key(keys.rng, i0=i0, fp=conn.fp, src=rng.choice(sources), init_low=init_low)
+            twin = Conn(key, init_low)
+            if twin.i1 not in keys.used_i1 and twin.i1 != group[0].i1:
+                break
+        keys.used_i0.add(twin.i0)
+        keys.used_i1.add(twin.i1)
+        keys.idents.add((twin.i0, twin.fp))
+        twins.append(twin)
+    for conn in group[:4]:
+        case.record(0, conn.syn(ts_of(now)))
+    case.settle()
+    case.record(0, group[4].syn(ts_of(now)), no_wait=True)
+    for number, twin in enumerate(twins):
+        case.record(0, twin.syn(ts_of(now)), no_wait=number < len(twins) - 1)
+    case.checkpoint()
+    case.stats(("syn_new", "syn_refresh", "overflow"))
+    close_all(twins + group, now)
+    case.stats(("success", "failure", "unmatched", "syn_new", "syn_refresh"))
+    case.read(gct.REG_STATUS)
+
+    case.comment("refreshes in the stash: twelve entries on one pair fill the stash, all are refreshed, "
+                 "and now moves to a point where only the first stamps would be stale")
+    case.write(gct.REG_TIMEOUT, 100)
+    case.write(gct.REG_EPOCH, 40)
+    crowd = keys.group(12, sources)
+    for conn in crowd:
+        case.record(0, conn.syn(ts_of(800)))
+        case.settle()
+    case.read(gct.REG_STATUS)
+    for number, conn in enumerate(crowd):
+        case.record(number & 1, conn.syn(ts_of(860)))
+    case.settle()
+    case.record(1, spare.other(0x0005, ts_of(950)))
+    case.flush()
+    case.stats(("timeout", "syn_refresh"))
+    close_all(crowd, 950)
+    case.stats(("success", "failure", "unmatched", "timeout"))
+    case.read(gct.REG_STATUS)
+
+    case.stats()
     for src in sorted(case.model.counters):
         case.counters(src)
     case.end()
@@ -1165,6 +1358,7 @@ CASES = {
     "timeout": case_timeout,
     "counters": case_counters,
     "displace": case_displace,
+    "chain": case_chain,
     "random_a": case_random_a,
     "random_b": case_random_b,
 }

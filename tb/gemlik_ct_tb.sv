@@ -1983,8 +1983,11 @@ module gemlik_ct_tb;
 
   task automatic test_sweep_skip();
     flow_t flow;
+    flow_t neighbour;
     hashes_t h;
+    hashes_t neighbour_hashes;
     logic [15:0] jump_ts = 16'(600 << 4);
+    logic [15:0] later_ts = 16'(1100 << 4);
     logic [31:0] success, failure, late, passes;
 
     context_name = "sweep skip";
@@ -2023,9 +2026,32 @@ module gemlik_ct_tb;
     if (success != 1 || failure != 0)
       fail($sformatf("source %0d counts %0d and %0d after the close, expected 1 and 0", flow.source, success, failure));
 
+    // A visit of way-0 bucket 0 touches that bucket alone, so records on way-1 bucket 0 never cancel it.
+    // The third pass starts when now reaches 1,100 and finds the new entry stale in its first visit.
+    do begin
+      flow = new_flow();
+      h = hash_record(flow_record(flow, TYPE_SYN, 1'b1, 16'h0));
+    end while (h.i0 != 10'd0);
+    do begin
+      neighbour = new_flow();
+      neighbour_hashes = hash_record(flow_record(neighbour, TYPE_SYN, 1'b1, 16'h0));
+    end while (neighbour_hashes.i1 != 10'd0 || neighbour_hashes.i0 == 10'd0);
+    push_record(0, flow_record(flow, TYPE_SYN, 1'b1, jump_ts));
+    wait_lanes_empty(1000, "second SYN");
+    for (int i = 0; i < 64; i++) push_record(i % 2, flow_record(neighbour, TYPE_OTHER, 1'b1, later_ts));
+    wait_lanes_empty(1000, "way-1 record stream");
+    wait_sweep_passes(3, "pass beside the way-1 stream");
+    reg_expect(STAT_SWEEP_SKIPS, 32'd1, "pass beside the way-1 stream");
+    reg_expect(STAT_BG_DROPS, 32'd8, "pass beside the way-1 stream");
+    reg_expect(STAT_TIMEOUT, 32'd1, "pass beside the way-1 stream");
+    push_record(1, flow_record(flow, TYPE_SYN_ACK, 1'b0, later_ts));
+    settle(300);
+    reg_expect(STAT_UNMATCHED, 32'd1, "close after the timeout");
+    reg_expect(STAT_SUCCESS, 32'd1, "close after the timeout");
+
     // With EPOCH 0 the next pass starts at once and is late, and a late pass is also a completed one
     reg_write(REG_EPOCH, 32'd0);
-    wait_sweep_passes(3, "pass with EPOCH 0");
+    wait_sweep_passes(4, "pass with EPOCH 0");
     reg_read(STAT_SWEEP_LATE, late);
     reg_read(STAT_SWEEP_PASSES, passes);
     if (late < 1 || late > passes)
@@ -2167,6 +2193,145 @@ module gemlik_ct_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Held move into the reserved stash slot
+
+  localparam int STALL_RECORDS = 8000;
+  localparam int STALL_RELEASE_LIMIT = 600;
+
+  logic stall_polling = 1'b0;
+  longint stall_poll_start[$];
+  longint stall_poll_end[$];
+  logic stall_poll_chain[$];
+
+  task automatic stall_poller();
+    logic [31:0] status;
+    longint started;
+    while (stall_polling) begin
+      started = cycle;
+      reg_read(REG_STATUS, status);
+      stall_poll_start.push_back(started);
+      stall_poll_end.push_back(cycle);
+      stall_poll_chain.push_back(status[1]);
+      wait_cycles(200);
+    end
+  endtask
+
+  // Five keys of one pair start a chain that bounces MAX_CHAIN times. Records of another type on the
+  // same pair at the rated load then touch the entry in flight in every frame, so its move into the
+  // reserved slot is cancelled for as long as they last, and the sweep waits behind it.
+  task automatic test_park_stall();
+    logic [127:0] group_keys[$];
+    logic group_from_low[$];
+    logic [31:0] drops_before, drops_after, passes_before, passes_after, stash, status, value;
+    longint stream_start, stream_end, released, last_held;
+    int key_count = 0;
+    int held_polls;
+
+    context_name = "held move";
+    core_reset();
+    for (int i = 0; i < KEYS_MAX; i++) key_lines[i] = '0;
+    $readmemh("tests/cases/keys.hex", key_lines);
+    while (key_count < KEYS_MAX && key_lines[key_count] != 0) key_count++;
+    for (int j = 0; j < key_count; j++) begin
+      if (key_lines[j][167:160] == 8'd1) begin
+        group_keys.push_back(key_lines[j][127:0]);
+        group_from_low.push_back(key_lines[j][168]);
+      end
+    end
+    if (group_keys.size() != 5) begin
+      fail($sformatf("tests/cases/keys.hex holds %0d keys in group 1, expected 5", group_keys.size()));
+      return;
+    end
+    reg_write(REG_TIMEOUT, 32'd0);
+    reg_write(REG_EPOCH, 32'd0);
+    for (int j = 0; j < 4; j++) push_record(0, make_record(TYPE_SYN, group_keys[j], group_from_low[j], 16'h0010));
+    settle(300);
+    wait_sweep_passes_any("passes before the stall");
+    reg_read(STAT_BG_DROPS, drops_before);
+
+    // The fifth SYN, then the stream at one record every three cycles
+    paced_interval = 3;
+    pace_record(0, make_record(TYPE_SYN, group_keys[4], group_from_low[4], 16'h0010));
+    for (int i = 0; i < STALL_RECORDS; i++)
+      pace_record(1 - i % 2, make_record(TYPE_OTHER, group_keys[i % 5], 1'b1, 16'h0010));
+    stream_start = cycle;
+    ready_must_hold = 1'b1;
+    wait_cycles(3000);
+    reg_read(STAT_SWEEP_PASSES, passes_before);
+    stall_poll_start.delete();
+    stall_poll_end.delete();
+    stall_poll_chain.delete();
+    stall_polling = 1'b1;
+    fork
+      stall_poller();
+    join_none
+    wait_paced("stall stream");
+    stream_end = last_accept_cycle;
+    reg_read(STAT_SWEEP_PASSES, passes_after);
+    ready_must_hold = 1'b0;
+    wait_cycles(STALL_RELEASE_LIMIT);
+    stall_polling = 1'b0;
+    wait_cycles(400);
+
+    // Measurements: every poll that ended inside the stream saw the entry in flight, and the first poll
+    // that started after it did not
+    reg_read(STAT_BG_DROPS, drops_after);
+    reg_read(STAT_CHAIN_STASH, stash);
+    reg_read(REG_STATUS, status);
+    held_polls = 0;
+    last_held = stream_start;
+    released = -1;
+    foreach (stall_poll_chain[i]) begin
+      if (stall_poll_end[i] <= stream_end) begin
+        if (stall_poll_chain[i]) begin
+          held_polls++;
+          last_held = stall_poll_end[i];
+        end else begin
+          fail($sformatf("the entry in flight was moved during the stream: STATUS.CHAIN low at cycle %0d, %0d cycles in",
+                         stall_poll_end[i], stall_poll_end[i] - stream_start));
+        end
+      end else if (stall_poll_start[i] > stream_end && released < 0) begin
+        if (stall_poll_chain[i])
+          fail($sformatf("STATUS.CHAIN still high %0d cycles after the stream", stall_poll_start[i] - stream_end));
+        else
+          released = stall_poll_start[i] - stream_end;
+      end
+    end
+    note($sformatf("%0d records over %0d cycles: STATUS.CHAIN high in all %0d polls inside the stream, the last %0d cycles after it started",
+                   STALL_RECORDS, stream_end - stream_start, held_polls, last_held - stream_start));
+    note($sformatf("background drops %0d, sweep passes %0d before and %0d after the stream's last %0d cycles, move done at most %0d cycles after the stream",
+                   drops_after - drops_before, passes_before, passes_after, stream_end - stream_start - 3000, released));
+    $display("FIGURE held_move_cycles %0d", last_held - stream_start);
+    $display("FIGURE held_move_drops %0d", drops_after - drops_before);
+    if (held_polls < 10) fail($sformatf("only %0d polls inside the stream", held_polls));
+    if (released < 0) fail("no poll after the stream saw the move done");
+    if (passes_after != passes_before)
+      fail($sformatf("%0d sweep passes completed while the move was held", passes_after - passes_before));
+    if (stash != 32'd1) fail($sformatf("STAT_CHAIN_STASH %0d after the held move, expected 1", stash));
+    if (status[1] || status[11:8] != 4'd1) fail($sformatf("STATUS %08h after the held move, expected one stash entry and no chain", status));
+
+    // Every key is still found
+    for (int j = 0; j < 5; j++) push_record(j % 2, make_record(TYPE_SYN_ACK, group_keys[j], !group_from_low[j], 16'h0010));
+    settle(300);
+    reg_read(STAT_SUCCESS, value);
+    if (value != 32'd5) fail($sformatf("STAT_SUCCESS %0d after the closes, expected 5", value));
+    reg_expect(STAT_UNMATCHED, 32'd0, "closes after the held move");
+    context_name = "";
+  endtask
+
+  task automatic wait_sweep_passes_any(input string what);
+    logic [31:0] value;
+    int waited = 0;
+    reg_read(STAT_SWEEP_PASSES, value);
+    while (value == 0 && waited < PASS_CYCLES_MAX + 2000) begin
+      wait_cycles(500);
+      waited += 500;
+      reg_read(STAT_SWEEP_PASSES, value);
+    end
+    if (value == 0) fail($sformatf("%s: no sweep pass in %0d cycles", what, waited));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run selection
   // Each run lives in its own process, which keeps every generated coroutine small enough to build quickly.
 
@@ -2200,6 +2365,8 @@ module gemlik_ct_tb;
     run_case("order");
     core_reset();
     run_case("overflow");
+    core_reset();
+    run_case("chain");
     run_done = 1'b1;
   end
 
@@ -2243,6 +2410,7 @@ module gemlik_ct_tb;
   initial begin
     wait (run_selected == RUN_BURST);
     test_burst();
+    test_park_stall();
     run_done = 1'b1;
   end
 
@@ -2253,7 +2421,7 @@ module gemlik_ct_tb;
     if ($value$plusargs("seed=%d", seed)) rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     if (rng_state == 0) rng_state = 1;
     case (test_name)
-      "random_a", "random_b", "displace", "order", "overflow", "counters": selection = RUN_CASE;
+      "random_a", "random_b", "displace", "order", "overflow", "counters", "chain": selection = RUN_CASE;
       "timeout": selection = RUN_TIMEOUT;
       "cases": selection = RUN_CASES;
       "reset_core": selection = RUN_RESET_CORE;

@@ -29,7 +29,7 @@ step model python3 -m pytest -q tests/test_model.py
 step libs make libs
 
 # Sign-off function checks on the RTL
-step signoff-function signoff run signoff/gemlik_ct.toml --only lock,design,bench,mutants -j "${threads}" --out build/ci/function
+step signoff-function signoff run signoff/gemlik_ct.toml --only lock,design,bench,coverage,mutants -j "${threads}" --out build/ci/function
 
 # Flow through placement, with its own constraint and supply checks
 step flow make THREADS="${threads}" libs synth floorplan place

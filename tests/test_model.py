@@ -16,7 +16,7 @@ import gen_cases  # noqa: E402
 from gemlik_ct import ICMP, MASK32, RST, SYN, SYN_ACK, Model, Record  # noqa: E402
 from gen_cases import Conn, KeyFactory, ts_of  # noqa: E402
 
-CASES = ("random_a", "random_b", "displace", "order", "overflow", "timeout", "counters")
+CASES = ("random_a", "random_b", "displace", "order", "overflow", "timeout", "counters", "chain")
 
 
 def crc64_reference(data):
@@ -405,6 +405,79 @@ def test_chain_step_closes_a_stale_victim(keys):
         model.record(0, conn.syn_ack(ts_of(633)))
     settle(model)
     assert stat(model, "success") == 4 and model.notes == []
+
+
+def lifted_setup(keys, way):
+    """A full pair whose oldest entry has its other bucket full of an older, stale entry and a young one."""
+    model = fresh(timeout=25, epoch=400)
+    spare = keys.single([0x11])
+    model.record(1, spare.other(5, ts_of(500)))
+    flush(model)
+    model.apb_write(gct.STAT_ADDRESS["bg_drops"], 0)
+    a, b = keys.pair()
+    if way:
+        c = keys.free_bucket(keys.used_i1 | {b})
+        d = keys.free_bucket(keys.used_i0 | {a})
+        x = keys.free_bucket(keys.used_i1 | {b, c})
+        fillers = [keys.conn(d, x, 0x12) for _ in range(2)]
+        stale, young = [keys.conn(d, c, 0x13) for _ in range(2)]
+        moved = keys.conn(a, c, 0x14)
+        stream = keys.conn(d, keys.free_bucket(keys.used_i1 | {b, c, x}), 0x15)
+    else:
+        c = keys.free_bucket(keys.used_i0 | {a})
+        y = keys.free_bucket(keys.used_i1 | {b})
+        fillers = []
+        stale, young = [keys.conn(c, y, 0x13) for _ in range(2)]
+        moved = keys.conn(c, b, 0x14)
+        stream = keys.conn(keys.free_bucket(keys.used_i0 | {a, c}), y, 0x15)
+    residents = [keys.conn(a, b, 0x16) for _ in range(3)]
+    syn = keys.conn(a, b, 0x17)
+    for conn in fillers + [stale]:
+        model.record(0, conn.syn(ts_of(501)))
+    model.record(0, young.syn(ts_of(507)))
+    model.record(0, moved.syn(ts_of(511)))
+    for conn in residents:
+        model.record(0, conn.syn(ts_of(519)))
+    settle(model)
+    return model, stale, moved, syn, stream, fillers + [young, moved] + residents
+
+
+@pytest.mark.parametrize("way", (0, 1))
+def test_chain_step_closes_a_stale_lifted_entry(keys, way):
+    model, stale, moved, syn, stream, others = lifted_setup(keys, way)
+    assert model.entry_state(stale.key) == "live"
+    model.record(0, syn.syn(ts_of(527)), no_wait=True)
+    for _ in range(6):
+        model.record(0, stream.other(5, ts_of(527)), no_wait=True)
+    model.sync()
+    assert model.entry_state(stale.key) == "doomed"
+    entry = model.entries[(moved.i0, moved.fp)]
+    assert entry.place[:2] == ((1, moved.i1) if way else (0, moved.i0))
+    settle(model)
+    assert stat(model, "timeout") == 1 and stat(model, "bg_drops") == 0 and stat(model, "chain_stash") == 0
+    assert model.apb_read(gct.REG_STATUS) == (1, False)
+    model.record(1, stale.syn_ack(ts_of(527)))
+    for conn in others + [syn]:
+        model.record(0, conn.syn_ack(ts_of(527)))
+    settle(model)
+    assert stat(model, "unmatched") == 1 and stat(model, "success") == len(others) + 1
+    assert model.notes == []
+
+
+def test_record_on_the_moving_entry_leaves_the_chain_open(keys):
+    model, stale, moved, syn, _, _ = lifted_setup(keys, 1)
+    model.record(0, syn.syn(ts_of(527)), no_wait=True)
+    model.record(0, moved.other(5, ts_of(527)))
+    assert model.entry_state(stale.key) == "stale"
+    settle(model)
+    assert stat(model, "bg_drops") is None and stat(model, "chain_stash") is None
+    assert stat(model, "timeout") is None
+
+
+def test_lifted_check_gone_is_caught(monkeypatch):
+    monkeypatch.setattr(Model, "_lifted_stale", lambda self, entry: False)
+    problems, _ = gct.replay(case_words("chain"))
+    assert problems != []
 
 
 def test_first_pass_ends_on_time_after_reset():
@@ -817,6 +890,10 @@ class ConcreteTable:
             ages = [gct.age(self.now, row[slot]["stamp"]) for slot in (0, 1)]
             slot = 1 if ages[1] > ages[0] else 0
             row[slot], entry = entry, row[slot]
+            if self._stale(entry):
+                self._outcome(entry, "timeout")
+                self.stash[reserved] = None
+                return
         self.stash[reserved] = entry
         self.results["chain_stash"] += 1
 
