@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := synth
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build/gemlik_ct
 LIB_DIR ?= build/lib
@@ -77,10 +77,13 @@ bench:
 clean:
 	rm -rf $(BUILD_DIR) $(LIB_DIR) build/signoff_bench
 
-# Full sign-off: the rebuilt layout, the signoff command and the project's own checks
+# Full sign-off: the rebuilt layout after its ECO round, the hand-off views,
+# the signoff command and the project's own checks. SIGNOFF_ARGS=--record
+# writes the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: finish
+signoff: eco views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status

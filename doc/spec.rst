@@ -271,9 +271,9 @@ Size
 ----
 
 The plan estimated about 29,000 cells at synthesis and 50,000 instances in
-the routed block. The first synthesis of the full RTL at ``FIFO_DEPTH`` = 8
-(``make synth``, LVT cells mapped at ``SS_EOL``) counted 38,953 cells, 8,259
-of them flops, and 19,408 um2 of area including 13,759 um2 of macros. The
+the routed block. The synthesis of the frozen RTL at ``FIFO_DEPTH`` = 8
+(``make synth``, LVT cells mapped at ``SS_EOL``) counts 39,271 cells, 8,338
+of them flops, and 19,461 um2 of area including 13,759 um2 of macros. The
 planned sizes are corrected to those figures.
 
 .. list-table::
@@ -285,7 +285,7 @@ planned sizes are corrected to those figures.
      - flops
    * - ``gct_table``
      - 7,000
-     - 9,060
+     - 9,096
      - 1,993
    * - ``gct_hash``, both
      - 10,000
@@ -297,19 +297,19 @@ planned sizes are corrected to those figures.
      - 896
    * - ``gct_counters``
      - 2,500
-     - 5,683
+     - 5,738
      - 1,132
    * - ``gct_ingress``, both
      - 3,800
-     - 5,329
-     - 2,662
+     - 5,493
+     - 2,726
    * - ``gct_regs`` and ``gct_apb_bridge``
      - 2,000
-     - 3,760
-     - 763
+     - 3,818
+     - 778
    * - ``gct_sched``
      - 800
-     - 1,059
+     - 1,064
      - 171
    * - ``gct_sweep``
      - 800
@@ -318,7 +318,7 @@ planned sizes are corrected to those figures.
    * - wrappers and top
      - 
      - 140
-     - 14
+     - 12
 
 The stash is the largest departure. Its eight 74-bit slots are each compared
 with every event and read by three selects (retry, sweep check, claim), which
@@ -336,18 +336,21 @@ Floorplan
 ---------
 
 The core is a 1.4:1 rectangle at 52% utilization, counting standard cells
-after scan insertion and the ten macros over the core area. The trial run
-gave 6,302 um2 of cells and 14,045 um2 of macros, so the core is
-20,347 / 0.52 = 39,130 um2, 234.14 um wide and 167.13 um tall. The die adds a
-2.16 um margin all round (238.5 x 171.5 um). The outline is derived by
-``flow/floorplan.tcl`` from the netlist, so it follows the cell area until
-the RTL is frozen.
+after scan insertion and the ten macros over the core area. The RTL is
+frozen, and the outline was derived from its netlist. That netlist has
+6,331.8 um2 of cells after scan insertion and 14,044.8 um2 of macros, so the
+core is 20,376.6 / 0.52 = 39,186 um2, which comes to 620 rows (167.40 um)
+and 4,335 sites (234.09 um), or 52.00% at 1.398:1. The die adds a 2.16 um
+margin all round, so it is 238.41 x 171.72 um (40,940 um2). The outline is
+fixed in ``flow/floorplan.tcl``, which stops when a netlist would derive
+another one. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 All ten macros stand in one band along the south edge, 84 um tall. Every
 signal pin of the macro is on its left edge, so the macros are paired face
 to face. The left macro of each pair is mirrored (``MY``) and the two pin
 edges face a shared channel. The channels take what the macros leave of the
-width, (234.14 - 167.2) / 5 = 13.39 um each. Table macros 0 to 7 (way 0
+width, (234.09 - 167.2) / 5 = 13.38 um each. Table macros 0 to 7 (way 0
 banks 0 to 3, then way 1) stand in pairs 0 to 3 from west to east, and the
 counter pair is at the east end. Back-to-back macros of neighbouring pairs
 abut.
@@ -360,6 +363,14 @@ north middle under the APB pins. The scan pins are on the north edge, west
 of the APB group, and ``clk`` and ``rst_n`` are on the south edge at the
 southwest corner.
 
-The power grid uses M1 and M2 followpins, straps on M8 and M9, and short M5
-straps over each macro that reach its M4 supply pins. Every channel has its
-own VDD and VSS strap so that its short row segments reach the grid.
+The power grid uses M1 and M2 followpins, vertical M5 straps over the rows,
+dense straps on M8 and M9, and short M5 straps over each macro that reach
+its M4 supply pins. The M5 straps are 0.216 um wide, one VDD and one VSS in
+every 1.056 um, and each rail meets them through three cuts on each of V2,
+V3 and V4. They carry the rails' current over many rows to the M8 straps, so
+that no single stack from a rail to M8 carries a hot row alone. M8 and M9
+straps are 0.48 um wide at a pair pitch of 1.04 um. The M5 straps take about
+60% of the M5 tracks over the rows, which signals barely use. Every channel
+has its own VDD and VSS straps so that its short row segments reach the
+grid.
+

@@ -25,8 +25,8 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 
-# Views come from the final database, or from the ECO's with VIEWS_FROM=7_eco
-VIEWS_FROM ?= 6_final
+# Views come from the ECO's database, or from the one before it with VIEWS_FROM=6_final
+VIEWS_FROM ?= 7_eco
 VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON)
 VIEWS_OUTPUTS = $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).v \
     $(BUILD_DIR)/views/$(DESIGN).sdc $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.lib \
@@ -53,6 +53,6 @@ eco: finish
 		GCT_FINISH_FROM=$(BUILD_DIR)/7_eco_route.odb GCT_FINISH_NAME=7_eco \
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/eco_finish.log)
 
-views: finish
+views: $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
 	$(call stage,views,$(BUILD_DIR),$(VIEWS_INPUTS),$(THREADS) $(VIEWS_FROM),$(VIEWS_OUTPUTS),\
 		GCT_VIEWS_FROM=$(VIEWS_FROM) $(BACKEND_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.log)

@@ -25,8 +25,11 @@ set_thread_count $thread_count
 suppress_message STA 1212
 
 # Liberty by corner
-# SS_EOL is the aged slow corner built by the project. FF is the kit's own,
-# unaged. Both carry the SRAM views that the project derives.
+# SS_EOL is the aged slow corner built by the project. FF and TT are the
+# kit's own, unaged. SS_EOL and FF carry the SRAM views that the project
+# derives, and TT the kit's typical view. The flow loads SS_EOL and FF
+# together. A check that judges one corner names it in GCT_CORNERS and loads
+# it alone.
 proc glob_required {what args} {
   set files [lsort [glob -nocomplain {*}$args]]
   if {[llength $files] == 0} {
@@ -35,22 +38,48 @@ proc glob_required {what args} {
   return $files
 }
 
-define_corners SS_EOL FF
-
-foreach lib [glob_required "SS_EOL Liberty" $lib_dir/SS_EOL/*.lib $lib_dir/SS_EOL/*.lib.gz] {
-  read_liberty -corner SS_EOL $lib
+set flow_corners {SS_EOL FF}
+if {[info exists ::env(GCT_CORNERS)] && $::env(GCT_CORNERS) ne ""} {
+  set flow_corners $::env(GCT_CORNERS)
 }
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    foreach lib [glob_required "FF $group $vt Liberty" \
-        $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib.gz] {
-      read_liberty -corner FF $lib
+foreach corner $flow_corners {
+  if {$corner ni {SS_EOL TT FF}} {
+    utl::error FLW 3 "unknown corner $corner"
+  }
+}
+define_corners {*}$flow_corners
+
+proc read_kit_corner {corner} {
+  global platform_dir
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach lib [glob_required "$corner $group $vt Liberty" \
+          $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+}
+
+foreach corner $flow_corners {
+  switch $corner {
+    SS_EOL {
+      foreach lib [glob_required "SS_EOL Liberty" $lib_dir/SS_EOL/*.lib $lib_dir/SS_EOL/*.lib.gz] {
+        read_liberty -corner SS_EOL $lib
+      }
+    }
+    FF {
+      read_kit_corner FF
+      foreach lib [glob_required "FF SRAM view" $lib_dir/FF/fakeram_256x128*.lib] {
+        read_liberty -corner FF $lib
+      }
+    }
+    TT {
+      read_kit_corner TT
+      read_liberty -corner TT $platform_dir/lib/NLDM/fakeram_256x128.lib
     }
   }
-  read_liberty -corner FF $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-foreach lib [glob_required "FF SRAM view" $lib_dir/FF/fakeram_256x128*.lib] {
-  read_liberty -corner FF $lib
 }
 
 # Physical views and checkpoints

@@ -584,8 +584,11 @@ update_routes
 # trunk with the same wide rule. The target leaves room for the difference between
 # global routes and the extracted layout.
 set slew_target 40.0
-set ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Clock gates have a ladder of their own, and a gate at its top is stuck
+set gate_ladder {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
 proc split_loads {inst} {
   global block db
@@ -655,7 +658,7 @@ proc add_repeater {inst} {
 set roots [list $clk_net [[$block findBTerm pclk] getNet]]
 set copy_count 0
 proc repair_clock_slew {label} {
-  global roots ladder slew_target db
+  global roots buffer_ladder gate_ladder slew_target db
   for {set pass 1} {$pass <= 12} {incr pass} {
     set sized 0
     set split 0
@@ -671,16 +674,21 @@ proc repair_clock_slew {label} {
         if {$slew <= $slew_target} {
           continue
         }
+        set ladder $buffer_ladder
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set ladder $gate_ladder
+        }
         set step [lsearch $ladder [[$inst getMaster] getName]]
         if {$step >= 0 && $step < [llength $ladder] - 1} {
           set jump [expr {$slew > 1.25 * $slew_target ? 2 : 1}]
           set step [expr {min($step + $jump, [llength $ladder] - 1)}]
           $inst swapMaster [$db findMaster [lindex $ladder $step]]
           incr sized
-        } elseif {$step >= 0 && [llength [$net getITerms]] == 2 && [$inst getPlacementStatus] ne "FIRM"} {
+        } elseif {$step >= 0 && $ladder eq $buffer_ladder && [llength [$net getITerms]] == 2
+            && [$inst getPlacementStatus] ne "FIRM"} {
           add_repeater $inst
           incr split
-        } elseif {$step >= 0 && [llength [$net getITerms]] > 2 \
+        } elseif {$step >= 0 && $ladder eq $buffer_ladder && [llength [$net getITerms]] > 2 \
             && ([$inst getPlacementStatus] ne "FIRM" || [string match clk_tap_* [$inst getName]])} {
           split_loads $inst
           incr split
@@ -883,6 +891,13 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 legalize
 check_placement -verbose
 update_routes
+
+# Slew after repair
+# Hold buffers crowd the rows, and legalizing them moved tree cells far
+# enough to put 62 ps on a copy buffer's input, so the slew repair runs a
+# third time.
+repair_clock_slew "after repair"
+check_placement -verbose
 
 # Reports
 proc slack_summary {stage} {

@@ -61,17 +61,27 @@ foreach net [$block getNets] {
 }
 
 # Clock slew
-# The repairs below leave clock nets alone, so a tree buffer whose net is
-# over the 45 ps clock limit on this layout moves one step up the tree
-# script's ladder here.
-set ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+# The repairs below leave clock nets alone, so a tree buffer or clock gate
+# whose net is over 43 ps on this layout moves one step up the tree script's
+# ladder here. The 2 ps under the 45 ps limit cover the difference between
+# the flow's extraction and sign-off's.
+set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set gate_ladder {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set clock_slew_target 43.0
 global_route -start_incremental
 set sized 0
 foreach inst [$block getInsts] {
-  set step [lsearch $ladder [[$inst getMaster] getName]]
+  set ladder $buffer_ladder
   set output [$inst findITerm Y]
-  if {$step < 0 || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set ladder $gate_ladder
+    set output [$inst findITerm GCLK]
+  }
+  set step [lsearch $ladder [[$inst getMaster] getName]]
+  if {$step < 0 || $output eq "NULL" || [$output getNet] eq "NULL"
+      || ([[$output getNet] getSigType] ne "CLOCK" && $ladder ne $gate_ladder)} {
     continue
   }
   set worst 0.0
@@ -83,7 +93,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$worst > 45.0} {
+  if {$worst > $clock_slew_target} {
     if {$step == [llength $ladder] - 1} {
       utl::warn FLW 104 [format "%s drives %.1f ps of clock slew from the top of the ladder" [$inst getName] $worst]
       continue
@@ -97,7 +107,7 @@ foreach inst [$block getInsts] {
 # Repair
 # The hold margin is the one used after the tree and at global route.
 set hold_margin 5
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 

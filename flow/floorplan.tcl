@@ -12,14 +12,22 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
 # Outline
-# The core holds cells and macros at 52% after scan insertion, as a 1.4:1
+# The outline is fixed at the frozen RTL. It was derived from that netlist
+# after scan insertion, with cells and macros at 52% of the core as a 1.4:1
 # rectangle: core area A = (cells + macros) / 0.52, height = sqrt(A / 1.4)
 # rounded to whole rows, width = A / height rounded to whole sites. Taps come
-# later and are left out of the figure. For example, the first synthesis at
-# FIFO_DEPTH 8 has 6,283 um2 of cells after the swap and ten macros of
-# 16.72 x 84 um (14,045 um2), so A = 20,328 / 0.52 = 39,092 um2. That gives
-# 619 rows (167.13 um) and 4,332 sites (233.93 um), 51.99% and 1.400:1, and
-# channels of (233.93 - 167.2) / 5 = 13.35 um.
+# later and are left out of the figure. At FIFO_DEPTH 8 the netlist has
+# 6,331.8 um2 of cells after the swap and ten macros of 16.72 x 84 um
+# (14,044.8 um2), so A = 20,376.6 / 0.52 = 39,186 um2. That gives 620 rows
+# (167.40 um) and 4,335 sites (234.09 um), 52.00% and 1.398:1. The same sum
+# runs here on the netlist read in, and a netlist that would move the outline
+# stops the floorplan, because the outline must not follow a changed RTL
+# silently.
+set row_count 620
+set site_count 4335
+set core_height [expr {$row_count * $row_height}]
+set core_width [expr {$site_count * $site_width}]
+
 set utilization 0.52
 set aspect_ratio 1.4
 set cell_area 0.0
@@ -36,13 +44,16 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_count [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set derived_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set derived_sites [expr {round($core_area / ($derived_rows * $row_height) / $site_width)}]
 utl::info FLW 20 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.2f%%, %.3f:1)" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   [expr {$core_width / $core_height}]]
+if {$derived_rows != $row_count || $derived_sites != $site_count} {
+  utl::error FLW 21 [format "the netlist derives %d rows and %d sites, the frozen outline has %d and %d" \
+    $derived_rows $derived_sites $row_count $site_count]
+}
 
 # The margin between die and core is eight rows, which is also whole sites
 # and puts the band's M4 pins on track.

@@ -82,9 +82,11 @@ report_worst_slack -min -digits 1
 
 # Repair on the global routes
 # Same hold margin as after the tree. The placer's moves are routed again
-# incrementally after each repair.
+# incrementally after each repair. Slew is repaired to 15% under the
+# 75 ps limit, because the extracted layout read up to 114 ps on nets that
+# the global routes had passed (the scan enable's root among them).
 set hold_margin 5
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair.rpt

@@ -36,7 +36,11 @@ hierarchy -check -top $top
 
 # Coarse and fine generic synthesis, hierarchy kept
 # No generic ABC pass: the one mapping run below sees the cell library.
-synth -top $top -noabc -hieropt -extra-map +/choices/kogge-stone.v
+# There is no optimization across the hierarchy either. With it, unread bits
+# of a module's outputs lost their register names (two of the scheduler's
+# op_step flops), and the sign-off comparison with the RTL could not pair
+# 1,635 registers.
+synth -top $top -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 opt_clean -purge

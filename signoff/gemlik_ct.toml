@@ -2,14 +2,14 @@ include = "signoff/gemlik_ct.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database by default; -D stage=3_place judges an earlier one
+# The ECO's database by default; -D stage=6_final judges the one before it
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/gemlik_ct/1_synth.v"
 odb = "build/gemlik_ct/$stage.odb"
-gds = "build/gemlik_ct/6_final.gds"
+gds = "build/gemlik_ct/$stage.gds"
 
 # End-of-life slow corner, built by flow/lib/eol_liberty.py
 [[corner]]

@@ -1,5 +1,9 @@
 # Clock tree slew, insertion delay and skew at one corner in one mode
 
+# Only the judged corner is loaded, as in sign-off
+if {[info exists ::env(GCT_CORNER)]} {
+  set ::env(GCT_CORNERS) $::env(GCT_CORNER)
+}
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 foreach name {GCT_ODB GCT_CORNER GCT_MODE} {
@@ -9,7 +13,7 @@ foreach name {GCT_ODB GCT_CORNER GCT_MODE} {
 }
 set corner $::env(GCT_CORNER)
 set mode $::env(GCT_MODE)
-if {$corner ni {SS_EOL FF}} {
+if {$corner ni {SS_EOL TT FF}} {
   utl::error CHK 11 "unknown corner $corner"
 }
 set sdc_file $root_dir/constraints/gemlik_ct_$mode.sdc

@@ -1,8 +1,8 @@
 # Project checks beside signoff, included by the Makefile
 
 CHECK_DIR ?= $(BUILD_DIR)/checks
-CHECK_ODB ?= $(BUILD_DIR)/6_final.odb
-CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
+CHECK_ODB ?= $(BUILD_DIR)/7_eco.odb
+CHECK_NETLIST ?= $(BUILD_DIR)/7_eco.v
 CHECK_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CHECK_CTS_ODB ?= $(BUILD_DIR)/4_cts.odb
 CHECK_SPEF ?=
@@ -11,7 +11,7 @@ CHECK_ACTIVITY_SCOPE ?=
 CASE_DIR = $(CHECK_DIR)/cases
 
 CHECK_OPENROAD = $(OPENROAD) -no_splash -threads $(THREADS) -exit
-CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS_EOL FF,check_clocks_$(mode)_$(corner)))
+CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS_EOL TT FF,check_clocks_$(mode)_$(corner)))
 
 .PHONY: own_checks check_scan_shift check_clocks $(CLOCK_CHECKS) check_trunk check_figures check_ir_drop
 

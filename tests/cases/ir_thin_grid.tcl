@@ -1,6 +1,6 @@
-# Three of every four via stacks from the M2 rails removed along each rail, for
-# the IR drop check to reject. The stacks' lowest cuts are taken out, so the
-# rails reach the straps four times further apart.
+# Seven of every eight via stacks from the M2 rails removed along each rail,
+# for the IR drop check to reject. The stacks' lowest cuts are taken out, so
+# the rails reach the straps eight times further apart.
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -11,9 +11,11 @@ foreach name {GCT_ODB GCT_CASE_ODB} {
 }
 load_checkpoint $::env(GCT_ODB)
 set block [ord::get_db_block]
+set stack_gap [expr {0.3 * [$block getDbUnitsPerMicron]}]
 
-# Stacks are grouped by the rail segment under them, and each segment keeps
-# its first, so that no rail is cut off from the grid
+# Cuts are grouped by the rail segment under them and then by stack, since
+# a stack's lowest level may hold several cuts side by side. Each segment
+# keeps its first stack, so that no rail is cut off from the grid.
 set removed 0
 set kept 0
 foreach net {VDD VSS} {
@@ -23,9 +25,14 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
         lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } elseif {[$box isVia] && [$box getBlockVia] ne "NULL"
-          && [[[$box getBlockVia] getBottomLayer] getName] eq "M2"} {
-        lappend stacks $box
+      } elseif {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+          lappend stacks $box
+        }
       }
     }
   }
@@ -44,15 +51,21 @@ foreach net {VDD VSS} {
     }
   }
   dict for {rail members} $groups {
-    set index 0
+    set index -1
+    set last_x ""
     foreach entry [lsort -integer -index 0 $members] {
-      if {$index % 4 != 0} {
+      set x [lindex $entry 0]
+      if {$last_x eq "" || $x - $last_x > $stack_gap} {
+        incr index
+        if {$index % 8 == 0} {
+          incr kept
+        }
+      }
+      set last_x $x
+      if {$index % 8 != 0} {
         odb::dbSBox_destroy [lindex $entry 1]
         incr removed
-      } else {
-        incr kept
       }
-      incr index
     }
   }
 }
@@ -60,4 +73,4 @@ if {$removed == 0} {
   utl::error CHK 72 "no via stacks on the M2 rails to remove"
 }
 write_db $::env(GCT_CASE_ODB)
-utl::info CHK 71 "$removed rail via stacks removed, $kept kept, into $::env(GCT_CASE_ODB)"
+utl::info CHK 71 "$removed rail via cuts removed, $kept stacks kept, into $::env(GCT_CASE_ODB)"
