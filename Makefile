@@ -78,12 +78,15 @@ clean:
 	rm -rf $(BUILD_DIR) $(LIB_DIR) build/signoff_bench
 
 # Full sign-off: the rebuilt layout after its ECO round, the hand-off views,
-# the signoff command and the project's own checks. SIGNOFF_ARGS=--record
-# writes the figures to runs/signoff.csv.
+# the signoff command, the project's own checks and their bad inputs. Every
+# part runs even when an earlier one fails. SIGNOFF_ARGS=--record writes the
+# figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: eco views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory -k own_checks || status=1; \
+	$(MAKE) --no-print-directory -k check_cases || status=1; \
+	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status

@@ -13,14 +13,18 @@ CASE_DIR = $(CHECK_DIR)/cases
 CHECK_OPENROAD = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS_EOL TT FF,check_clocks_$(mode)_$(corner)))
 
-.PHONY: own_checks check_scan_shift check_clocks $(CLOCK_CHECKS) check_trunk check_figures check_ir_drop
+.PHONY: own_checks check_scan_shift check_fourstate check_clocks $(CLOCK_CHECKS) check_trunk check_figures check_ir_drop
 
-own_checks: check_scan_shift check_clocks check_trunk check_figures check_ir_drop
+own_checks: check_scan_shift check_fourstate check_clocks check_trunk check_figures check_ir_drop
 
 check_scan_shift:
 	@mkdir -p $(CHECK_DIR)
 	tests/scan_shift/run.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_DIR)/scan_shift 2>&1 \
 		| tee $(CHECK_DIR)/scan_shift.log
+
+check_fourstate:
+	@mkdir -p $(CHECK_DIR)
+	bash tests/fourstate/run.sh 2>&1 | tee $(CHECK_DIR)/fourstate.log
 
 # One session for each mode and corner
 check_clocks: $(CLOCK_CHECKS)
@@ -51,9 +55,9 @@ check_ir_drop:
 # Each case builds its bad input from the current build and passes only when
 # the check fails on it for the expected reason. A check that fails for any
 # other reason (a missing file, say) fails the case too.
-.PHONY: check_cases case_scan_shift case_clocks case_trunk case_figures case_ir_drop
+.PHONY: check_cases case_scan_shift case_fourstate case_clocks case_trunk case_figures case_ir_drop
 
-check_cases: case_scan_shift case_clocks case_trunk case_figures case_ir_drop
+check_cases: case_scan_shift case_fourstate case_clocks case_trunk case_figures case_ir_drop
 
 # $(call expect_failure,NAME,COMMAND,PATTERN)
 define expect_failure
@@ -74,6 +78,9 @@ case_scan_shift:
 	$(PYTHON) tests/cases/scan_chains_swap.py $(CHECK_CHAINS) $(CASE_DIR)/scan_chains_swapped.txt
 	$(call expect_failure,scan_shift,tests/scan_shift/run.sh $(CHECK_NETLIST) \
 		$(CASE_DIR)/scan_chains_swapped.txt $(CASE_DIR)/scan_shift,MISMATCH chain 3)
+
+case_fourstate:
+	$(call expect_failure,fourstate,bash tests/fourstate/run.sh --bad-input,fourstate: FAIL)
 
 case_clocks:
 	@mkdir -p $(CASE_DIR)
