@@ -256,6 +256,14 @@ set rise_net [make_span clk_trunk_rise $rise_net $root_x $root_y $root_x $trunk_
 set spine_net [make_buffer clk_trunk_feed $trunk_master $root_x $trunk_y $rise_net]
 set spine_net [make_span clk_trunk_spine $spine_net $root_x $trunk_y $middle_x $trunk_y]
 
+# The spine's last stage drives three trunk buffers, and halfway along it
+# read 48.7 ps at their inputs on the routed layout. Its repeater stands at
+# 62% of the way, so that the loaded stage is the shorter one.
+set spine_repeater [$block findInst clk_trunk_spine_1]
+if {$spine_repeater ne "NULL" && [$block findInst clk_trunk_spine_2] eq "NULL"} {
+  place_at $spine_repeater [expr {$root_x + 0.62 * ($middle_x - $root_x)}] $trunk_y
+}
+
 # Column nets along the band top
 set column_nets [dict create]
 dict set column_nets $middle [make_buffer clk_trunk_middle $trunk_master $middle_x $trunk_y $spine_net]
@@ -586,9 +594,6 @@ update_routes
 set slew_target 40.0
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-# Clock gates have a ladder of their own, and a gate at its top is stuck
-set gate_ladder {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
-  ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
 proc split_loads {inst} {
   global block db
@@ -658,7 +663,7 @@ proc add_repeater {inst} {
 set roots [list $clk_net [[$block findBTerm pclk] getNet]]
 set copy_count 0
 proc repair_clock_slew {label} {
-  global roots buffer_ladder gate_ladder slew_target db
+  global roots buffer_ladder slew_target db
   for {set pass 1} {$pass <= 12} {incr pass} {
     set sized 0
     set split 0
@@ -674,21 +679,20 @@ proc repair_clock_slew {label} {
         if {$slew <= $slew_target} {
           continue
         }
+        # Clock gates are not sized here: ICGx5 put 28 ps more delay on
+        # its branch than ICGx4 and made it the latest of the tree.
         set ladder $buffer_ladder
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-          set ladder $gate_ladder
-        }
         set step [lsearch $ladder [[$inst getMaster] getName]]
         if {$step >= 0 && $step < [llength $ladder] - 1} {
           set jump [expr {$slew > 1.25 * $slew_target ? 2 : 1}]
           set step [expr {min($step + $jump, [llength $ladder] - 1)}]
           $inst swapMaster [$db findMaster [lindex $ladder $step]]
           incr sized
-        } elseif {$step >= 0 && $ladder eq $buffer_ladder && [llength [$net getITerms]] == 2
+        } elseif {$step >= 0 && [llength [$net getITerms]] == 2
             && [$inst getPlacementStatus] ne "FIRM"} {
           add_repeater $inst
           incr split
-        } elseif {$step >= 0 && $ladder eq $buffer_ladder && [llength [$net getITerms]] > 2 \
+        } elseif {$step >= 0 && [llength [$net getITerms]] > 2 \
             && ([$inst getPlacementStatus] ne "FIRM" || [string match clk_tap_* [$inst getName]])} {
           split_loads $inst
           incr split

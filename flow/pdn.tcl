@@ -101,10 +101,43 @@ pdngen
 # stack. Stacks over the macros are kept.
 set stack_every 4
 set macro_boxes {}
+set band_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_boxes [$inst getBBox]
+    set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
   }
+}
+
+# Clock corridors
+# The clock tree script runs its trunk on M6 one and a half rows above the
+# band, its north ribs two rows higher and its south ribs one and a half rows
+# below the band top, with M7 ribs and taps on the channel centres and the
+# rise from the clk pin. No stack stands within corridor_half of those lines,
+# because the pads of the kept rows still sent the wide trunk down to M5 in
+# seven places.
+set corridor_half [expr {round(0.7 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {$band_top + round(1.5 * $row_height)}]
+set corridor_rows [list $trunk_y [expr {$trunk_y + 2 * $row_height}] \
+  [expr {$band_top - round(1.5 * $row_height)}]]
+set corridor_columns [lmap channel $channels {expr {([lindex $channel 0] + [lindex $channel 1]) / 2}}]
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+lappend corridor_columns [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]
+
+proc in_corridor {x y} {
+  global corridor_rows corridor_columns corridor_half
+  foreach row $corridor_rows {
+    if {abs($y - $row) <= $corridor_half} {
+      return 1
+    }
+  }
+  foreach column $corridor_columns {
+    if {abs($x - $column) <= $corridor_half} {
+      return 1
+    }
+  }
+  return 0
 }
 set removed_shapes 0
 foreach net {VDD VSS} {
@@ -149,7 +182,7 @@ foreach net {VDD VSS} {
         }
         incr index
       }
-      if {$index < [llength $rows] && $index % $stack_every != 0} {
+      if {$index < [llength $rows] && ($index % $stack_every != 0 || [in_corridor $x $y])} {
         odb::dbSBox_destroy $box
         incr removed_shapes
       }
