@@ -72,8 +72,10 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -cut_pitch 0.072 -split_cuts {M3 0.072} -ongrid M3 \
   -dont_use_vias M5_M4widePWR0p864
-# 0.08 um keeps V6 cuts 48 nm apart
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 2 -dont_use_vias M6_M5
+# 0.084 um keeps V6 cuts 52 nm apart and makes the M7 pad of three cuts
+# 0.2 um wide. At 0.08 um it was 0.192 um, six times the minimum width,
+# which M7.W.3 forbids for an even multiple.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.084 -max_rows 2 -dont_use_vias M6_M5
 # V8 at 0.114 um, else gds/wires fails
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
