@@ -13,6 +13,14 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/gemlik_ct_func.sdc
 set_flow_dont_use
 
+# Scan controls
+# The flow's view leaves scan_en and test_mode free so that shift paths get
+# hold buffers, but neither mode times them at the core clock: func holds
+# them low and shift runs at 10 ns. The ECO gives them the whole cycle,
+# because its hold buffers on the enable tree otherwise read as setup misses
+# (47.8 ps on a trial round) that no sign-off mode has.
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {scan_en test_mode}]
+
 set block [ord::get_db_block]
 
 # Parasitics
@@ -62,9 +70,9 @@ foreach net [$block getNets] {
 
 # Clock slew
 # The repairs below leave clock nets alone, so a tree buffer or clock gate
-# whose net is over 43 ps on this layout moves one step up the tree script's
-# ladder here. The 2 ps under the 45 ps limit cover the difference between
-# the flow's extraction and sign-off's.
+# whose net is over 43 ps on this layout moves up the tree script's ladder
+# here, two steps when it is over by a quarter. The 2 ps under the 45 ps
+# limit cover the difference between the flow's extraction and sign-off's.
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_ladder {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
@@ -98,7 +106,9 @@ foreach inst [$block getInsts] {
       utl::warn FLW 104 [format "%s drives %.1f ps of clock slew from the top of the ladder" [$inst getName] $worst]
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+    set jump [expr {$worst > 1.25 * $clock_slew_target ? 2 : 1}]
+    set step [expr {min($step + $jump, [llength $ladder] - 1)}]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
     utl::info FLW 105 [format "%s sized up for %.1f ps of clock slew" [$inst getName] $worst]
     incr sized
   }
@@ -106,8 +116,11 @@ foreach inst [$block getInsts] {
 
 # Repair
 # The hold margin is the one used after the tree and at global route.
+# Nets that the round adds have no extracted parasitics (EST-0027), and a
+# trial round with a 5% margin left new nets at up to 85 ps once routed, so
+# slew is repaired to 20% under the limit.
 set hold_margin 5
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
