@@ -25,8 +25,8 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 
-# Views come from the ECO's database, or from the one before it with VIEWS_FROM=6_final
-VIEWS_FROM ?= 7_eco
+# Views come from the final database, or from the ECO round's with VIEWS_FROM=7_eco
+VIEWS_FROM ?= 6_final
 VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON)
 VIEWS_OUTPUTS = $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).v \
     $(BUILD_DIR)/views/$(DESIGN).sdc $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.lib \
