@@ -30,7 +30,8 @@ VIEWS_FROM ?= 6_final
 VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON)
 VIEWS_OUTPUTS = $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).v \
     $(BUILD_DIR)/views/$(DESIGN).sdc $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.lib \
-    $(BUILD_DIR)/views/$(DESIGN)_FF.lib $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.spef \
+    $(BUILD_DIR)/views/$(DESIGN)_TT.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib \
+    $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.spef $(BUILD_DIR)/views/$(DESIGN)_TT.spef \
     $(BUILD_DIR)/views/$(DESIGN)_FF.spef
 
 .PHONY: cts route finish eco views

@@ -24,6 +24,10 @@ if {[info exists ::env(GCT_VIEW_CORNER)]} {
 
   if {$corner eq "SS_EOL"} {
     set libs [glob $lib_dir/SS_EOL/*.lib]
+  } elseif {$corner eq "TT"} {
+    set libs [concat [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_TT_nldm_2*.lib.gz] \
+      [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_TT_nldm_220123.lib] \
+      [list $platform_dir/lib/NLDM/fakeram_256x128.lib]]
   } elseif {$corner eq "FF"} {
     set libs [concat [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_FF_nldm_2*.lib.gz] \
       [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_FF_nldm_220123.lib] \
@@ -62,11 +66,11 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/$design.v
 write_sdc $views_dir/$design.sdc
 
 # Parasitics
-# The platform has one set of extraction rules, so both corners carry the
+# The platform has one set of extraction rules, so every corner carries the
 # same SPEF, written once for each so that a reader finds it by corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {SS_EOL FF} {
+foreach corner {SS_EOL TT FF} {
   write_spef $views_dir/${design}_$corner.spef
 }
 
@@ -88,7 +92,7 @@ foreach name {gemlik_ct_func.sdc gemlik_ct_common.sdc} {
 }
 
 # Timing models, one session a corner
-foreach corner {SS_EOL FF} {
+foreach corner {SS_EOL TT FF} {
   file delete $views_dir/${design}_$corner.lib
   exec env GCT_VIEW_CORNER=$corner GCT_BUILD_DIR=$build_dir GCT_LIB_DIR=$lib_dir \
     FLOW_THREADS=$thread_count openroad -no_splash -threads $thread_count -exit [info script] \
