@@ -58,3 +58,23 @@ whose scripts and RTL the run used.
      - 0 (router), 116 (checker)
      - 22,164
      - `first_route.rst`
+   * - sparse grid, trial netlist
+     - scratch copy, scripts of 73a25c5 before the corridors
+     - GDS
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 (router), 6,440 M7.W.3 (sign-off deck, sampled)
+     - 22,294
+     - ``full_pass.rst``
+   * - first full pass
+     - 095e9de
+     - GDS, sign-off
+     - +111.8 (sign-off)
+     - 0
+     - -1.46 at FF (sign-off)
+     - 0
+     - 0 (sign-off deck, sampled)
+     - 22,351
+     - ``full_pass.rst``

@@ -7,34 +7,57 @@ success and failure counts for 1,024 source buckets, and raises alarm records
 for sources whose connection attempts mostly fail. It takes one event every
 three cycles (297.6 Mpps) at 892.86 MHz on ASAP7, closed at end-of-life
 timing. The block is one flat level, `gemlik_ct`, with ten 256x128 SRAM
-macros.
+macros. Being flat, its sign-off timing is its flat timing.
 
-![Trial placement](runs/images/trial_place.png)
+![Routed layout, M4 to M7](runs/images/full_pass.png)
 
-The block is **not signed off**. The table below says what is met and what is
-open, and which run gave each figure.
+## RTL freeze
 
-| target | specification | measured | run |
+The RTL is frozen at commit 9aa43fa (the last commit that changed `rtl/`),
+and the outline derived from its scan-inserted netlist is fixed in
+`flow/floorplan.tcl` since commit 73a25c5: core 234.09 x 167.40 um
+(620 rows, 4,335 sites, 52.00% at 1.398:1), die 238.41 x 171.72 um,
+40,940 um2. A later RTL change needs a reason from a report, a review or a
+failing test, and the floorplan stops when a netlist would derive another
+outline.
+
+## Status
+
+The block is **not signed off**. The figures below come from the first full
+pass (`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of
+commit 095e9de, recorded in `runs/full_pass.rst`), unless another run is
+named. Open items stand in `signoff/pending`.
+
+| target | specification | measured | met |
 |---|---|---|---|
-| core clock at `SS_EOL` | 1,120 ps | placed WNS +45.8 ps, ideal clocks | trial placement, commit c3636e2 |
-| sustained event rate | at least 297.6 Mpps | 297.62 Mpps | `signoff --only bench`, workload run |
-| testbench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | pass | `signoff --only lock,design,bench,coverage,mutants` |
-| outline | 1.4:1 at 52% utilization | core 234.14 x 167.13 um, 52.00% | trial placement |
-| clock tree insertion, skew, transition at `SS_EOL` | 350 ps, 80 ps, 45 ps | 283.4 ps, 56.0 ps, 47.8 ps (one pin over), before repair, estimated parasitics | trial clock tree |
-| hold at `SS_EOL` and `FF` | no violation | not timed yet: timing repair after the tree has not completed | |
-| routing, DRC, LVS, antennas, GDS | clean | not routed yet | |
-| static IR drop | at most 2% per rail | VDD 15.4%, VSS 16.1% (own check, default activity, `SS_EOL`) | trial placement |
-| SLVT share | at most 25% of cells | 0.78% of cells | trial placement |
-| placed cells | about 50,000 instances in the routed block | 48,204 placed instances | trial placement |
+| `signoff run` (every check, both modes, `SS_EOL`, `TT`, `FF`) | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, `slack` and `electrical` failed | no |
+| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +111.8 ps, TNS 0 (sign-off) | yes |
+| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` met; `FF` -1.46 ps on 3 of 16,996 endpoints, TNS -3.2 ps (sign-off) | no |
+| data transition | 75 ps | 19 pins over at `SS_EOL`, worst 96.9 ps on the scan enable's root (sign-off) | no |
+| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 375.4, 280.3, 243.8 ps (own check) | no |
+| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 65.9, 50.9, 45.8 ps (own check) | yes |
+| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 50.3 ps at 5 pins, 41.0, 40.3 ps (own check) | no |
+| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 135 of 1,046 nets, 630 um on M1 to M5 (own check) | no |
+| routing, shorts and opens, LVS, GDS | clean | 0 router violations, 0 overflow; sign-off `routing`, `lvs`, `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
+| antennas | none | the kit has no antenna rules (sign-off N/A) | n/a |
+| static IR drop per rail | 2% | VDD 1.50%, VSS 1.60% with the bump plan (own check); 0.12% from sign-off, fed over every M9 strap | yes |
+| SLVT share | at most 25% of cells | 3.38% of cells, 4.98% of cell area (own check) | yes |
+| outline | 1.4:1 at 52% | core 234.09 x 167.40 um, die 40,940 um2, 57.04% after routing | yes |
+| cells | about 50,000 instances routed | 39,271 at synthesis, 58,503 placed standard cells with taps and buffers (FIFO_DEPTH 8) | see below |
+| sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
+| function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass; lines 100%, branches 99.7%; mutants 29 of 30 and 19 of 20 | yes |
+| scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
 
-Figures come from the runs recorded in `runs/` (trial placement at commit
-c3636e2; the clock tree ran on the same placement with the scripts as they
-stood before they were committed). What is still open is listed in
-`signoff/pending`: the power grid fails the IR-drop limit because the rail
-via stacks are too sparse, the clock tree has not finished its timing
-repair, and nothing has been routed, so `make signoff` has not run. The
-mutation run passes its bars with three survivors, one of which still needs a
-test (see `tests/README.rst`).
+The routed block holds 58,503 standard cells (24,892 logic, 8,274 flops,
+23,445 buffers, among them 6,620 hold buffers from the tree stage and 392 from global route, 1,892
+clock cells), more than the plan's 50,000 because of the hold buffers on the
+scan shift paths. FIFO_DEPTH stays at 8: the cell count is an estimate and
+the layout fits the frozen outline at 57%.
+
+Every own check was also seen to fail on its bad input in the same run. The
+ECO round (`make eco`) that should take the last hold, slew and clock
+transition misses stops in detailed routing with DRT-1231, so `make
+signoff` judges the database before it.
 
 ## Layout of the repository
 
@@ -49,7 +72,7 @@ test (see `tests/README.rst`).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, limits and open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and `signoff.csv` |
 
 ## Tools
 
@@ -61,14 +84,23 @@ counts as signed off.
 
 ## Building
 
-`build/` holds every generated file. `make libs synth scan floorplan pdn
-place` runs the flow to placement, and each stage reruns only when the
-content of its inputs changes.
+`build/` holds every generated file. Each stage reruns only when the content
+of its inputs changes. `make signoff` rebuilds everything from a clean
+checkout: libraries, synthesis, scan, floorplan, power grid, placement,
+clock tree, routing, finishing with GDS, the hand-off views (GDS, abstract
+LEF, one Liberty model a corner, netlist, SPEF, SDC), then `signoff run
+signoff/gemlik_ct.toml` in both modes at every corner, the project's own
+checks (scan shift through every chain, four-state simulation, clock-tree
+transition, insertion and skew in both modes at `SS_EOL`, `TT` and `FF`,
+trunk layers, utilization and SLVT share, IR drop) and each own check's bad
+input. `make eco` runs the ECO round on the routed database; it is not part
+of `make signoff` while its detailed route stops with DRT-1231.
 
 ## Tests
 
 The test command is `bash tests/ci.sh` (CI runs it through `.ci/run`). It runs
 the reference model's tests, `signoff run signoff/gemlik_ct.toml --only
-lock,design,bench,mutants`, the flow through placement, the floorplan and
-scan check, the early sign-off checks on the placed database and the
-four-state simulation, and closes with a count of passed and failed steps.
+lock,design,bench,coverage,mutants`, the flow through placement, the
+floorplan and scan check and its bad input, the early sign-off checks on the
+placed database and the four-state simulation, and closes with a count of
+passed and failed steps.
