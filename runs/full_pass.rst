@@ -180,5 +180,11 @@ What was not run or not met
   sorted. Sign-off's ``routing`` and ``drc`` checks passed.
 - Sign-off's deck ran on 87 of the 432 windows of the die. Other draws
   (``--seed``) were not run.
+- Five of the six own checks' bad inputs failed as they must. The IR
+  check's bad input stopped on grid connectivity (PSM-0069) instead of on
+  the drop, because cutting V2 leaves the M3 pads of the new stacks
+  floating. Its search was also rewritten after it ran for over six minutes
+  in this pass (it now takes under a minute), and the run above is that
+  version's.
 - Every item is listed in ``signoff/pending``.
 

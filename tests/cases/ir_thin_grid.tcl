@@ -19,12 +19,14 @@ set stack_gap [expr {0.3 * [$block getDbUnitsPerMicron]}]
 set removed 0
 set kept 0
 foreach net {VDD VSS} {
-  set rails {}
+  set rails [dict create]
   set stacks {}
+  set index 0
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
-        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax] $index]
+        incr index
       } elseif {[$box isVia]} {
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
@@ -36,18 +38,21 @@ foreach net {VDD VSS} {
       }
     }
   }
+
+  # Rails are looked up by their centre line, which the cuts share
   set groups [dict create]
   foreach box $stacks {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set index 0
-    foreach rail $rails {
-      lassign $rail x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        dict lappend groups $index [list $x $box]
+    if {![dict exists $rails $y]} {
+      continue
+    }
+    foreach rail [dict get $rails $y] {
+      lassign $rail x0 x1 rail_index
+      if {$x >= $x0 && $x <= $x1} {
+        dict lappend groups $rail_index [list $x $box]
         break
       }
-      incr index
     }
   }
   dict for {rail members} $groups {
