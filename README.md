@@ -54,8 +54,9 @@ clock cells), more than the plan's 50,000 because of the hold buffers on the
 scan shift paths. FIFO_DEPTH stays at 8: the cell count is an estimate and
 the layout fits the frozen outline at 57%.
 
-Every own check was also seen to fail on its bad input in the same run. The
-ECO round (`make eco`) that should take the last hold, slew and clock
+Five of the six own checks were seen to fail on their bad inputs in the
+same run. The IR check's bad input stopped on grid connectivity instead of
+on the drop with the new grid, and stays open. The ECO round (`make eco`) that should take the last hold, slew and clock
 transition misses stops in detailed routing with DRT-1231, so `make
 signoff` judges the database before it.
 
