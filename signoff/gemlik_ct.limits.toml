@@ -98,3 +98,8 @@ fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_throughput_mpps"
 min = 297.6
+
+# Outline fixed at RTL freeze: 1.4:1 at 52% starting utilization, die 238.41 x 171.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 40940
