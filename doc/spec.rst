@@ -267,6 +267,55 @@ an estimate.
 The block is one level, implemented flat, so its sign-off timing is its flat
 timing.
 
+Timing view of the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges ``func`` and ``shift`` separately at each corner. The flow
+instead loads ``SS_EOL`` and ``FF`` together with a single constraint set, the
+``func`` one with ``scan_en`` and ``test_mode`` left free instead of held at 0.
+We checked whether the installed OpenROAD could carry both modes. It accepts
+``define_scene -mode`` and ``read_sdc -mode``, but on the first full pass's
+tree database the parasitics estimate stopped on an assertion when the scenes
+came after the wire settings, and with the scenes first the ``func`` scenes
+timed no path at all while the ``shift`` scenes did. The flow therefore keeps
+the single view, which covers every sign-off check as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``func``
+     - ``shift``
+   * - setup between registers
+     - same paths and clock as sign-off
+     - scan hops are timed at 1,120 ps instead of 10 ns, so the flow is
+       stricter
+   * - hold between registers
+     - same paths
+     - hold does not depend on the period, and with the scan controls free
+       the flow times the scan hops and the data paths together. A clock gate
+       passes the same edge whether its enable or its test enable opens it,
+       so the clock arrivals are the same as in ``shift``.
+   * - ports
+     - same budgets
+     - ``shift`` gives every port 40% of 10 ns, while the flow gives the
+       ``func`` budgets, which leave far less of a shorter cycle. Minimum
+       delays are 0 in both.
+   * - resets
+     - synchronized resets as in sign-off
+     - ``test_mode`` at 1 makes the reset ports ordinary inputs timed by
+       recovery and removal. With ``test_mode`` free the flow times both the
+       bypass and the synchronizer paths.
+   * - transition, capacitance, fanout
+     - same netlist
+     - same netlist. Case analysis only removes arcs, so the flow sees more.
+
+The only place where the single view costs anything is the scan enable: the
+flow times ``scan_en`` and ``test_mode`` against the 1,120 ps clock with a
+448 ps input budget, which neither mode uses. The ECO round gives them the
+whole cycle (input delay 0), which is still stricter than ``shift`` at
+10 ns.
+
 Size
 ----
 

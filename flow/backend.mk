@@ -10,8 +10,8 @@ BACKEND_LIBS = $(DERIVED_LIBS)
 BACKEND_COMMON = flow/common.tcl $(SDC_FILES) $(BACKEND_LIBS)
 BACKEND_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
-CTS_OUTPUTS = $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.rpt
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
+CTS_OUTPUTS = $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.rpt $(BUILD_DIR)/4_cts_scan_chains.txt
 
 ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
 ROUTE_OUTPUTS = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_drc.rpt

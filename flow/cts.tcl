@@ -871,6 +871,9 @@ update_routes
 set tree_lines [report_clock_tree "before repair"]
 write_db $build_dir/4_cts_tree.odb
 
+# Scan chains by leaf driver
+source $flow_dir/scan_reorder.tcl
+
 # Timing repair
 # Both corners are loaded: setup is repaired at SS_EOL and hold at SS_EOL
 # and FF, on placement parasitics. The estimate also clears the estimator
@@ -892,6 +895,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_design
 legalize
 check_placement -verbose
 update_routes

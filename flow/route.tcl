@@ -81,11 +81,13 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the global routes
-# Same hold margin as after the tree. The placer's moves are routed again
+# The hold margin is 10 ps, because the first full pass lost up to 6.5 ps of
+# hold at FF between these global routes (repaired to 5 ps) and the
+# extracted layout. The placer's moves are routed again
 # incrementally after each repair. Slew is repaired to 15% under the
 # 75 ps limit, because the extracted layout read up to 114 ps on nets that
 # the global routes had passed (the scan enable's root among them).
-set hold_margin 5
+set hold_margin 10
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -94,6 +96,13 @@ global_route -end_incremental -congestion_report_file $build_dir/5_route_congest
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+report_checks -scenes FF -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+  -format end -digits 1 > $build_dir/5_route_hold_gr.rpt
+
+# Slew after hold repair
+# Setup and hold repair resize and move cells after the slew repair above,
+# so slew is repaired once more before detailed routing.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair.rpt

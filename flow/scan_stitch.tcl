@@ -424,3 +424,31 @@ if {$inverter ne "NULL"} {
   $inverter setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   [$inverter findITerm A] connect $enable_root
 }
+
+# Root of both trees
+# The tops of the two trees stand near the die centre, some 80 um from the
+# north-edge port and up to 80 um apart. Left to repair_design, the port net
+# got one repeater on its way to one of them and read 96.9 ps at SS_EOL on the
+# others once extracted. A BUFx12f at their centre drives them over short
+# wires, and the port net then has a single load.
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_root_buf]
+set root_net [odb::dbNet_create $block scan_en_root]
+set sum_x 0
+set sum_y 0
+set loads 0
+foreach iterm [$enable_root getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lassign [pin_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+$root_buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+$root_buffer setPlacementStatus PLACED
+[$root_buffer findITerm Y] connect $root_net
+[$root_buffer findITerm A] connect $enable_root
+utl::info FLW 48 "scan enable root buffer drives $loads tree tops"
+

@@ -5,7 +5,7 @@
 // write data are loaded as the request rises and the read data as the
 // synchronized acknowledge arrives, so each is stable while the other side
 // samples it. Unmapped addresses and a core that is not ready are answered
-// with pslverr after the one wait state.
+// with pslverr and zero read data after the one wait state.
 module gct_apb_bridge (
   input  logic pclk,
   input  logic presetn_n_sync,
@@ -97,15 +97,16 @@ module gct_apb_bridge (
     held_wdata <= pwdata;
   end
 
+  // A refused access loads 0, since prdata must be 0 with pslverr
   gct_clock_gate u_read_gate (
     .clk(pclk),
-    .enable(finish),
+    .enable(finish | refuse),
     .scan_en(scan_en),
     .gclk(read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    prdata <= core_rdata;
+    prdata <= refuse ? 32'd0 : core_rdata;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 CHECK_DIR ?= $(BUILD_DIR)/checks
 CHECK_ODB ?= $(BUILD_DIR)/6_final.odb
 CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
-CHECK_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CHECK_CHAINS ?= $(BUILD_DIR)/4_cts_scan_chains.txt
 CHECK_CTS_ODB ?= $(BUILD_DIR)/4_cts.odb
 CHECK_SPEF ?=
 CHECK_ACTIVITY ?=
