@@ -2332,6 +2332,342 @@ module gemlik_ct_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Reset edges run
+
+  // +bad_check=NAME makes one check of this run expect a wrong value, to see that check fail
+  string bad_check = "";
+  flow_t edge_flows [2];
+  flow_t edge_open[$];
+  real release_time = 0.0;
+  longint release_cycle = 0;
+
+  function automatic logic bad(input string check);
+    return bad_check == check;
+  endfunction
+
+  // One SYN a lane, waiting from inside the reset
+  function automatic void queue_first_records();
+    accept_log_record.delete();
+    accept_log_lane.delete();
+    accept_log_cycle.delete();
+    log_accepts = 1'b1;
+    for (int lane = 0; lane < 2; lane++) begin
+      edge_flows[lane] = new_flow();
+      push_record(lane, flow_record(edge_flows[lane], TYPE_SYN, 1'b1, 16'h0030));
+    end
+  endfunction
+
+  // Open flows in the table and counts in the counter memory, then records still queued
+  task automatic edge_traffic(input string where);
+    edge_open.delete();
+    for (int j = 0; j < 8; j++) begin
+      edge_open.push_back(new_flow());
+      push_record(j % 2, flow_record(edge_open[j], TYPE_SYN, 1'b1, 16'h0020));
+    end
+    wait_lanes_empty(2000, {where, " SYNs"});
+    for (int j = 0; j < 4; j++) push_record(j % 2, flow_record(edge_open[j], TYPE_RST, 1'b0, 16'h0020));
+    for (int i = 0; i < 40; i++)
+      push_record(i % 2, make_record((i % 3 == 0) ? TYPE_OTHER : TYPE_SYN, rand_key(), 1'(i / 2), 16'h0020));
+    wait_cycles(30);
+  endtask
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    flush_lanes();
+    stats_written = 1'b0;
+    alarm_log.delete();
+    queue_first_records();
+  endtask
+
+  // The first access starts with its setup phase in the first pclk cycle after the release
+  task automatic first_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                              output apb_result_t result);
+    apb_access(write, addr, data, result);
+    if (result.start_time > release_time + PCLK_PERIOD + APB_SKEW + 0.01)
+      fail($sformatf("bench: first access set up %0.2f ns after the release", result.start_time - release_time));
+    if (!result.done) fail($sformatf("first %s of %s after the release got no response", choose(write, "write", "read"),
+                                     reg_name(addr)));
+  endtask
+
+  // prdata is 0 on every access answered with pslverr
+  function automatic void check_error_data(input apb_result_t result, input string what);
+    if (result.done && result.error && result.rdata !== 32'h0)
+      fail($sformatf("%s ended with pslverr and prdata %08h, expected 0", what, result.rdata));
+  endfunction
+
+  // Each lane takes its waiting SYN in the first cycle that in*_ready is high again
+  task automatic check_first_records(input string where, input logic core_was_reset);
+    wait_lanes_empty(2000, {where, " first records"});
+    log_accepts = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      int found = -1;
+      longint expected;
+      foreach (accept_log_lane[i]) if (found < 0 && accept_log_lane[i] == lane) found = i;
+      if (found < 0) begin
+        fail($sformatf("%s: lane %0d took no record", where, lane));
+        continue;
+      end
+      if (core_was_reset) begin
+        expected = ready_rise_cycle[lane] + (bad("first_record") ? 1 : 0);
+        if (accept_log_cycle[found] != expected)
+          fail($sformatf("%s: lane %0d took its first record in cycle %0d, expected %0d", where, lane,
+                         accept_log_cycle[found], expected));
+      end else begin
+        // Offered from the negedge after the release, so taken by the second rising edge
+        expected = release_cycle + (bad("first_record") ? 0 : 2);
+        if (accept_log_cycle[found] > expected)
+          fail($sformatf("%s: lane %0d took its first record in cycle %0d, %0d cycles after presetn rose", where, lane,
+                         accept_log_cycle[found], accept_log_cycle[found] - release_cycle));
+      end
+    end
+  endtask
+
+  // The core holds the reset state plus the two first SYNs, and nothing from before the reset
+  task automatic check_core_cleared(input string where, input logic [31:0] fail_min);
+    logic [31:0] success, failure;
+    logic [31:0] expected;
+    int success_expected [int];
+    settle(100);
+    reg_expect(REG_ID, ID_VALUE, where);
+    reg_expect(REG_STATUS, 32'h1, where);
+    for (int i = 0; i < CONFIG_COUNT; i++) begin
+      expected = (i == 2) ? fail_min : CONFIG_RESET[i];
+      if (i == 0 && bad("reset_values")) expected ^= 32'h1;
+      reg_expect(CONFIG_ADDR[i], expected, where);
+    end
+    for (int i = 0; i < STAT_COUNT; i++)
+      reg_expect(STAT_EVENTS + 12'(4 * i), (i == 0 || i == 2) ? 32'd2 : 32'd0, where);
+    foreach (edge_open[j]) begin
+      counter_read(edge_open[j].source, success, failure);
+      if (success != 0 || failure != 0)
+        fail($sformatf("%s: source %0d counts %0d and %0d after the reset", where, edge_open[j].source, success, failure));
+    end
+
+    // Closes of flows opened before the reset match nothing, those of the first SYNs succeed
+    foreach (edge_open[j]) push_record(j % 2, flow_record(edge_open[j], TYPE_SYN_ACK, 1'b0, 16'h0040));
+    for (int lane = 0; lane < 2; lane++) begin
+      int source = int'(edge_flows[lane].source);
+      push_record(1 - lane, flow_record(edge_flows[lane], TYPE_SYN_ACK, 1'b0, 16'h0040));
+      success_expected[source] = success_expected.exists(source) ? success_expected[source] + 1 : 1;
+    end
+    settle(150);
+    reg_expect(STAT_UNMATCHED, 32'(edge_open.size()), {where, ", closes of flows opened before the reset"});
+    reg_expect(STAT_SUCCESS, 32'd2, {where, ", closes of the first SYNs"});
+    foreach (success_expected[source]) begin
+      counter_read(10'(source), success, failure);
+      if (success != 32'(success_expected[source]) || failure != 0)
+        fail($sformatf("%s: source %0d counts %0d and %0d, expected %0d and 0", where, source, success, failure,
+                       success_expected[source]));
+    end
+    check_alarm_count(where, 0);
+  endtask
+
+  // A write answered with pslverr had no effect, one answered as usual took effect whole
+  task automatic check_first_write(input string where, input apb_result_t result, input logic [31:0] written,
+                                   output logic [31:0] fail_min);
+    fail_min = (result.done && !result.error) ? written : CONFIG_RESET[2];
+    if (bad("first_write")) fail_min = result.error ? written : CONFIG_RESET[2];
+    note($sformatf("%s: first write %s", where, choose(result.error === 1'b1, "ended with pslverr", "completed")));
+  endtask
+
+  // A read answered as usual returns the reset value, never the one from before the reset
+  function automatic void check_first_read(input string where, input apb_result_t result);
+    logic [31:0] expected = bad("first_read") ? CONFIG_RESET[2] + 1 : CONFIG_RESET[2];
+    if (result.done && !result.error && result.rdata !== expected)
+      fail($sformatf("%s: first read of FAIL_MIN completed with %08h, expected %08h", where, result.rdata, expected));
+    note($sformatf("%s: first read %s", where, choose(result.error === 1'b1, "ended with pslverr", "completed")));
+  endfunction
+
+  task automatic test_reset_edges();
+    apb_result_t result;
+    real reset_time;
+    logic [31:0] fail_min;
+    logic [31:0] events_before, syn_before, value;
+    real offsets[3] = '{0.3, 5.0, 9.6};
+    int record_count;
+    int waits [3];
+    logic [11:0] phase_addr [3] = '{12'h100, REG_ID, REG_TIMEOUT};
+    logic phase_write [3] = '{1'b1, 1'b0, 1'b0};
+    void'($value$plusargs("bad_check=%s", bad_check));
+    if (bad_check != "") note($sformatf("check '%s' expects a wrong value", bad_check));
+
+    // presetn alone for 4 pclk cycles in traffic, with a record and an access right after it
+    for (int trial = 0; trial < 3; trial++) begin
+      string where = $sformatf("presetn in traffic, released %0.1f ns after pclk", offsets[trial]);
+      context_name = where;
+      for (int i = 0; i < CONFIG_COUNT - 1; i++) write_shadow(i, legal_config(i));
+      write_shadow(CONFIG_COUNT - 1, 32'h3A5);
+      settle(50);
+      reg_read(STAT_EVENTS, events_before);
+      reg_read(STAT_SYN_NEW, syn_before);
+      record_count = 0;
+      ready_must_hold = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        pace_record(i % 2, flow_record(new_flow(), TYPE_SYN, 1'b1, 16'h0050));
+        record_count++;
+      end
+      wait_cycles(40);
+      @(posedge pclk);
+      #(offsets[trial]);
+      apb_reset_assert();
+      #(PCLK_PERIOD * 4.0);
+      presetn = 1'b1;
+      release_time = $realtime;
+      release_cycle = cycle;
+      queue_first_records();
+      record_count += 2;
+      if (trial == 1) begin
+        value = shadow[2] ^ 32'h0101_0000;
+        first_access(1'b1, REG_FAIL_MIN, value, result);
+        if (result.done && result.error) fail("first write after presetn ended with pslverr");
+        shadow[2] = bad("presetn_access") ? ~value : value;
+      end else begin
+        first_access(1'b0, CONFIG_ADDR[trial], 32'h0, result);
+        value = bad("presetn_access") ? ~shadow[trial] : shadow[trial];
+        if (result.done && (result.error || result.rdata !== value))
+          fail($sformatf("first read of %s after presetn: pslverr %b data %08h, expected %08h", reg_name(CONFIG_ADDR[trial]),
+                         result.error, result.rdata, value));
+      end
+      check_first_records(where, 1'b0);
+      wait_paced(where);
+      settle(150);
+      ready_must_hold = 1'b0;
+      check_shadow({where, ", configuration"});
+      reg_expect(STAT_EVENTS, events_before + 32'(record_count), {where, ", records across presetn"});
+      reg_expect(STAT_SYN_NEW, syn_before + 32'(record_count), {where, ", records across presetn"});
+    end
+
+    // rst_n alone for 4 clk cycles in traffic, released at three points of a pclk cycle
+    for (int trial = 0; trial < 6; trial++) begin
+      logic write = trial < 3;
+      string where = $sformatf("rst_n in traffic, released %0.1f ns after pclk, %s first", offsets[trial % 3],
+                               choose(write, "write", "read"));
+      context_name = where;
+      reg_write(REG_TIMEOUT, 32'd0);
+      reg_write(REG_FAIL_MIN, 32'h40 + 32'(trial));
+      reg_write(REG_RATIO, 32'd3);
+      reg_write(REG_CNT_SOURCE, 32'h2F0);
+      edge_traffic(where);
+      @(posedge pclk);
+      #(offsets[trial % 3] + PCLK_PERIOD - 4.0 * period_ns);
+      reset_time = $realtime;
+      core_reset_assert();
+      #(period_ns * 4.0);
+      rst_n = 1'b1;
+      release_time = $realtime;
+      if (write) begin
+        first_access(1'b1, REG_FAIL_MIN, 32'hBEEF_0000 | 32'(trial), result);
+        check_first_write(where, result, 32'hBEEF_0000 | 32'(trial), fail_min);
+      end else begin
+        first_access(1'b0, REG_FAIL_MIN, 32'h0, result);
+        check_first_read(where, result);
+        fail_min = CONFIG_RESET[2];
+      end
+      check_error_data(result, {where, ", first access"});
+      poll_after_core_reset(reset_time, where);
+      check_first_records(where, 1'b1);
+      check_core_cleared(where, fail_min);
+    end
+
+    // Both resets at their minimum lengths: asserted together, released together, or both at once
+    for (int trial = 0; trial < 3; trial++) begin
+      string where = $sformatf("both resets, %s", choose(trial == 0, "asserted together",
+                               choose(trial == 1, "released together", "asserted and released together")));
+      context_name = where;
+      reg_write(REG_TIMEOUT, 32'd0);
+      reg_write(REG_FAIL_MIN, 32'h70 + 32'(trial));
+      reg_write(REG_EPOCH, 32'd77);
+      edge_traffic(where);
+      background_access(1'b1, REG_RATIO, 32'h5C);
+      @(posedge pclk);
+      #(2.2);
+      reset_time = $realtime;
+      apb_reset_assert();
+      if (trial != 1) core_reset_assert();
+      if (trial == 0) begin
+        #(period_ns * 4.0);
+        rst_n = 1'b1;
+        #(PCLK_PERIOD * 4.0 - period_ns * 4.0);
+      end else if (trial == 1) begin
+        #(PCLK_PERIOD * 4.0 - period_ns * 4.0);
+        core_reset_assert();
+        #(period_ns * 4.0);
+        rst_n = 1'b1;
+      end else begin
+        #(PCLK_PERIOD * 4.0);
+        rst_n = 1'b1;
+      end
+      presetn = 1'b1;
+      release_time = $realtime;
+      first_access(1'b1, REG_FAIL_MIN, 32'hCAFE_0000 | 32'(trial), result);
+      check_first_write(where, result, 32'hCAFE_0000 | 32'(trial), fail_min);
+      check_error_data(result, {where, ", first access"});
+      wait_background(where);
+      poll_after_core_reset(reset_time, where);
+      check_first_records(where, 1'b1);
+      check_core_cleared(where, fail_min);
+    end
+
+    // Each reset in each pclk cycle of a refused access, an ID read and a register read
+    context_name = "phases";
+    for (int kind = 0; kind < 3; kind++) begin
+      apb_access(phase_write[kind], phase_addr[kind], 32'hFFFF_FFFF, result);
+      waits[kind] = result.waits;
+      if (kind == 0 && !(result.done && result.error)) fail("write to 0x100 not answered with pslverr");
+    end
+    note($sformatf("a refused write takes %0d wait states, an ID read %0d, a TIMEOUT read %0d", waits[0], waits[1],
+                   waits[2]));
+    for (int i = 0; i < CONFIG_COUNT; i++) shadow[i] = CONFIG_RESET[i];
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int pos = 0; pos <= waits[kind] + 2; pos++) begin
+        string what = $sformatf("%s of %s", choose(phase_write[kind], "write", "read"), reg_name(phase_addr[kind]));
+
+        // rst_n alone
+        context_name = $sformatf("rst_n in a %s, pclk cycle %0d", what, pos);
+        write_shadow(0, 32'd321 + 32'(pos));
+        background_access(phase_write[kind], phase_addr[kind], 32'hFFFF_FFFF);
+        repeat (pos) @(posedge pclk);
+        #(3.1);
+        reset_time = $realtime;
+        rst_n = 1'b0;
+        flush_lanes();
+        stats_written = 1'b0;
+        #(period_ns * 4.0);
+        rst_n = 1'b1;
+        wait_background(context_name);
+        result = background_result;
+        if (!result.done) fail("the access in flight at rst_n got no response");
+        else if (kind == 0 && !result.error) fail("the refused write ended without pslverr");
+        else if (!result.error && result.rdata !== ((kind == 1) ? ID_VALUE : shadow[0]))
+          fail($sformatf("the read in flight at rst_n completed with %08h", result.rdata));
+        check_error_data(result, "the access in flight at rst_n");
+        poll_after_core_reset(reset_time, context_name);
+        if (bad("phase_reset")) reg_expect(REG_TIMEOUT, 32'd321 + 32'(pos), context_name);
+        check_reset_registers(context_name);
+        shadow[0] = CONFIG_RESET[0];
+
+        // presetn alone, then an access in the first pclk cycle after it
+        context_name = $sformatf("presetn in a %s, pclk cycle %0d", what, pos);
+        write_shadow(0, 32'd654 + 32'(pos));
+        background_access(phase_write[kind], phase_addr[kind], 32'hFFFF_FFFF);
+        repeat (pos) @(posedge pclk);
+        #(3.3);
+        apb_reset_pulse(4);
+        release_time = $realtime;
+        first_access(1'b0, REG_ID, 32'h0, result);
+        wait_background(context_name);
+        if (result.done && (result.error || result.rdata !== (bad("phase_presetn") ? ~ID_VALUE : ID_VALUE)))
+          fail($sformatf("first read of ID after presetn: pslverr %b data %08h", result.error, result.rdata));
+        if (background_result.done && kind == 0 && !background_result.error)
+          fail("the refused write completed without pslverr");
+        check_shadow(context_name);
+        reg_expect(STAT_EVENTS, 32'h0, context_name);
+      end
+    end
+    context_name = "";
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run selection
   // Each run lives in its own process, which keeps every generated coroutine small enough to build quickly.
 
@@ -2343,6 +2679,7 @@ module gemlik_ct_tb;
     RUN_RESET_CORE,
     RUN_RESET_APB,
     RUN_RESET_RANDOM,
+    RUN_RESET_EDGES,
     RUN_ALARM_HOLD,
     RUN_WORKLOAD,
     RUN_BURST,
@@ -2386,6 +2723,13 @@ module gemlik_ct_tb;
   initial begin
     wait (run_selected == RUN_RESET_APB);
     test_reset_apb();
+    test_reset_edges();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_RESET_EDGES);
+    test_reset_edges();
     run_done = 1'b1;
   end
 
@@ -2427,6 +2771,7 @@ module gemlik_ct_tb;
       "reset_core": selection = RUN_RESET_CORE;
       "reset_apb": selection = RUN_RESET_APB;
       "reset_random": selection = RUN_RESET_RANDOM;
+      "reset_edges": selection = RUN_RESET_EDGES;
       "alarm_hold": selection = RUN_ALARM_HOLD;
       "workload": selection = RUN_WORKLOAD;
       "burst": selection = RUN_BURST;
@@ -2436,6 +2781,12 @@ module gemlik_ct_tb;
     run_started = 1'b1;
     $display("[%s] clk period %0.3f ns, pclk period %0.1f ns", test_name, period_ns, PCLK_PERIOD);
 
+    // +reset_fall asserts both resets by a falling edge, as a reset held from time zero has none
+    if ($test$plusargs("reset_fall")) begin
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      #0.1;
+    end
     power_on_reset();
     if (selection == RUN_UNKNOWN) begin
       fail($sformatf("unknown test '%s'", test_name));
