@@ -44,6 +44,9 @@ step signoff-early signoff run signoff/gemlik_ct.toml --early build/gemlik_ct/3_
 # Four-state simulation after reset
 step four-state bash tests/fourstate/run.sh
 
+# Reset runs from random and all-ones start states
+step reset-starts bash sim/reset_starts.sh
+
 if [ "${failed}" -ne 0 ]; then
   echo "failed: ${failures[*]}"
 fi
