@@ -2414,7 +2414,7 @@ module gemlik_ct_tb;
                          accept_log_cycle[found], expected));
       end else begin
         // Offered from the negedge after the release, so taken by the second rising edge
-        expected = release_cycle + (bad("first_record") ? 0 : 2);
+        expected = release_cycle + (bad("first_record") ? -1 : 2);
         if (accept_log_cycle[found] > expected)
           fail($sformatf("%s: lane %0d took its first record in cycle %0d, %0d cycles after presetn rose", where, lane,
                          accept_log_cycle[found], accept_log_cycle[found] - release_cycle));
