@@ -78,3 +78,13 @@ whose scripts and RTL the run used.
      - 0 (sign-off deck, sampled)
      - 22,351
      - ``full_pass.rst``
+   * - reset coverage
+     - f0f6b44
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - ``resets.rst``
