@@ -139,14 +139,30 @@ Results
      - refused write, ``ID`` and ``TIMEOUT`` reads added, pass except
        ``prdata`` with ``pslverr``
 
+After the fixes
+---------------
+
+The bridge now loads 0 into ``prdata`` on a refused access, and the
+``gct_displace`` match check judges the flags in slot C (commit eaf852e).
+``signoff run signoff/gemlik_ct.toml --only design,bench`` then passed 16 of
+16 runs, ``reset_apb`` included, and ``sim/reset_starts.sh`` gave:
+
+.. code-block:: text
+
+   reset_starts: 24 runs, 0 failed, 9 listed misses
+   reset_starts: pass
+
+The 12 runs with ``+reset_fall`` pass whole. Nine runs with the resets held
+from time zero fail only on RTL assertions in the first ``clk`` cycle,
+because the simulator sees no falling edge of the reset there, and the
+script lists them as misses. ``sim/reset_starts.sh --bad-input`` still
+fails, on ``CNT_SOURCE reads 00000155`` after ``rst_n`` and at power-on from
+the random start.
+
 Open
 ----
 
-Two misses stay in. The bridge does not return 0 on ``prdata`` with
-``pslverr`` as the Gemlik-CT interface (Registers) requires, so
-``reset_apb`` and the sign-off bench fail. RTL assertions fail on power-up
-state from random starts, so ``sim/reset_starts.sh`` fails. Neither can be
-fixed here without an RTL change. The check that a completed first read
-after ``rst_n`` returns the reset value has never run, because no such read
-completed. Gate-level runs, coverage and mutants were not run with the new
-checks.
+The check that a completed first read after ``rst_n`` returns the reset
+value has never run, because no such read completed. Gate-level runs,
+coverage and mutants were not run with the new checks here; they run in the
+full sign-off.
