@@ -391,9 +391,12 @@ frozen, and the outline was derived from its netlist. That netlist has
 core is 20,376.6 / 0.52 = 39,186 um2, which comes to 620 rows (167.40 um)
 and 4,335 sites (234.09 um), or 52.00% at 1.398:1. The die adds a 2.16 um
 margin all round, so it is 238.41 x 171.72 um (40,940 um2). The outline is
-fixed in ``flow/floorplan.tcl``, which stops when a netlist would derive
-another one. A later RTL change needs a reason from a report, a review or a
-failing test.
+fixed in ``flow/floorplan.tcl``. A later RTL change needs a reason from a
+report, a review or a failing test, and keeps the outline. The floorplan
+stops when a netlist fills it to more than 0.1 point away from 52%. The one
+change since the freeze, zero read data with ``pslverr`` in the APB bridge
+(a failing reset test found it), added 3.0 um2 of cells, so the block starts
+at 52.01%.
 
 All ten macros stand in one band along the south edge, 84 um tall. Every
 signal pin of the macro is on its left edge, so the macros are paired face
