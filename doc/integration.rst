@@ -1,84 +1,568 @@
 Gemlik-CT integration notes
 ===========================
 
-Gemlik-CT is one hard block, ``gemlik_ct``, placed once per tapped link. It
-takes parsed connection events from the parser on its west side and sends
-alarm records to the export block on its east side. Software reaches it over
-APB on the north side. What the ports and registers do is in the Gemlik-CT
-interface document, and this note covers what the chip needs around it.
+Gemlik-CT is one hard block, ``gemlik_ct``, and the chip places eight
+instances of it, one for each tapped link. Each instance takes parsed
+connection events from the parser on its west side and sends alarm records
+to the export block on its east side, and software reaches it over APB on
+the north side. The block is flat, 238.41 x 171.72 um, built on ASAP7 and
+closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
+ports and registers do is in the Gemlik-CT interface document. These notes
+cover what the chip needs around each instance.
 
-Clocks and resets
------------------
+The block is not signed off yet. Unless a table says otherwise, every figure
+here comes from the first full pass, run at commit 095e9de and described in
+the run record First full pass. The figures will be refreshed from the
+final run. A figure that no run has produced is marked as not available.
+
+Outline and pins
+----------------
+
+The origin is the southwest corner of the die, and every instance keeps the
+same pin map, since the eight are copies of one abstract. Signal pins are at
+the die edge on M4 (west and east), M5 (north) and M7 (south). The table
+below is written from the abstract by ``doc/pin_map.py``, so it matches the
+layout and not a plan. After a new run, ``python3 doc/pin_map.py
+build/gemlik_ct/views/gemlik_ct.lef --source "..."`` writes it again, with
+the run named in ``--source``.
+
+.. include:: pin_map.rst
+
+The ingress lanes take the west edge above the macro band, lane 0 in the
+upper half. The alarm port is on the east edge at the same height as the
+lower lane. On the north edge the scan group sits west of the APB group.
+``clk`` and ``rst_n`` enter from the south at the southwest corner, on M7
+over the channel between the first two macros, so that the clock reaches
+the block's trunk without crossing a macro.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - edge of the block
-     - requirement
+   * - clock
+     - pin
+     - period in ``func``
+     - period in ``shift``
+     - domain
    * - ``clk``
-     - south, at the southwest corner
-     - 1,120 ps in functional mode and 10 ns in scan shift. It enters next to
-       the chip's clock spine, and the block's own tree is built from this
-       pin.
+     - south edge, southwest corner
+     - 1,120 ps
+     - 10 ns
+     - everything but the APB bridge
    * - ``pclk``
-     - north
-     - 10 ns, asynchronous to ``clk``
-   * - ``rst_n``
-     - south
-     - asynchronous assert, at least 4 ``clk`` cycles with ``clk`` running
-   * - ``presetn``
-     - north
-     - asynchronous assert, at least 4 ``pclk`` cycles with ``pclk`` running
+     - north edge, in the APB group
+     - 10 ns
+     - 10 ns
+     - APB bridge only
 
-The block synchronizes the release of both resets itself. The two resets may
-be asserted in any order or alone.
+The two clocks are asynchronous. Every signal between them passes a
+synchronizer or is held by the bridge's four-phase handshake, so the chip
+needs no phase relation between them.
+
+The block builds its own clock tree from the ``clk`` pin. The chip's clock
+spine must deliver ``clk`` to each instance's pin early enough that the
+block's registers see the edge at the same time as the chip's registers
+that exchange data with it, because the port budgets count from the mean
+arrival at the block's registers. The spine therefore balances against the
+mean insertion delay below. The earliest and latest sinks show the spread
+inside the block, and the timing model carries its own minimum and maximum
+clock tree paths.
+
+.. list-table:: Insertion delay from the clock pin, first full pass (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean at the registers (sign-off)
+     - ``clk`` earliest and latest sink (own check)
+     - ``clk`` clock tree path in the timing model, min and max, rising
+     - ``pclk`` mean at the registers (sign-off)
+     - ``pclk`` earliest and latest sink (own check)
+   * - ``SS_EOL``
+     - 323.0
+     - 309.5, 375.4
+     - 276.5, 348.7
+     - 105.3
+     - 102.0, 116.4
+   * - ``TT``
+     - 241.2
+     - 229.4, 280.3
+     - not available, no ``TT`` model was written in this pass
+     - 74.7
+     - 72.1, 82.4
+   * - ``FF``
+     - 209.9
+     - 198.0, 243.8
+     - 178.5, 228.1
+     - 62.3
+     - 60.2, 68.7
+
+The mean figures are sign-off's clock arrival over the registers of each
+clock. The earliest and latest sinks come from the project's clock check on
+its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
+are the same in both modes. The timing model figures differ from both, and
+the difference has not been looked into yet. The latest ``clk`` sink at
+``SS_EOL`` is 375.4 ps against the specification's 350 ps, which is an open
+item. The registers that face the ports are closer together. At ``SS_EOL``
+sign-off found all 2,797 of them within 11.7 ps of the mean (the furthest at
+334.7 ps, ``u_ingress1.g_entry[1].data[63]_reg``), inside its 56 ps limit.
+
+The tree was built and signed off with ``clk`` driven by a
+``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
+(sign-off timing report, first full pass). A slower edge at the pin adds to
+the insertion delay and to the transitions in the tree, which are already
+over the 45 ps limit at five pins. The pin loads the spine with 2.58 fF at ``SS_EOL`` and 3.08 fF at
+``FF`` (timing models, first full pass).
 
 Port budgets
 ------------
 
-Every budget counts from the mean arrival of the clock at the block's
-registers. Each port is driven by a cell no stronger than BUFx4 and loaded
-with 4 fF.
+Every budget is the time that the chip may use outside the block, counted
+from the mean arrival of the clock at the block's registers. The block meets
+its side of each budget with 35 ps of setup uncertainty, 10 ps of hold
+uncertainty and 5% on-chip variation, early and late.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - time outside the block
+     - mode
+     - time outside the block, inputs and outputs
+     - hold budget
    * - ``in0_*``, ``in1_*``
      - ``clk``
-     - 500 ps, inputs and outputs
+     - ``func``
+     - 500 ps
+     - 0
    * - ``alarm_*``
      - ``clk``
-     - 450 ps, inputs and outputs
-   * - APB ports
+     - ``func``
+     - 450 ps
+     - 0
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``
      - ``pclk``
-     - 4 ns, inputs and outputs
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - ``clk`` (chain 7 on ``pclk``)
-     - 40% of the period in both modes
+     - ``func``
+     - 4 ns
+     - 0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - ``func``
+     - 448 ps (40% of the period)
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - ``func``
+     - 4 ns (40% of the period)
+     - 0
+   * - every port, resets included
+     - its own clock
+     - ``shift``
+     - 4 ns (40% of 10 ns)
+     - 0
 
-Test
+An input budget of 500 ps means that the neighbour's clock-to-output and the
+wire to the pin must fit in 500 ps after the clock reaches the block's
+registers. An output budget of 500 ps is what the block leaves for the wire
+from its pin and the setup time of the neighbour's register. A hold budget
+of 0 means that a neighbour's output must not change before the clock
+reaches the block's registers, and that the block's outputs may change
+right after it.
+
+In the first full pass the worst input path kept 122.7 ps of setup slack
+(``in0_valid``) and the worst output path 111.8 ps (``in0_ready``) at
+``SS_EOL``, and the worst output hold slack was 104.9 ps (``alarm_data[34]``),
+all from sign-off.
+
+The budgets assume the following of the neighbours and the chip:
+
+- The neighbours' registers are clocked at the block's mean register
+  arrival. Any skew between them comes out of the neighbour's share.
+- Each input is driven with the edge of a ``BUFx4_ASAP7_75t_L`` and each
+  output sees 4 fF beyond the pin. A weaker driver or a longer wire must be
+  buffered on the chip side, within the neighbour's share.
+- ``scan_en`` and ``test_mode`` are held at 0 in functional use. ``func``
+  timing relies on it.
+- ``in0_ready`` and ``in1_ready`` do not depend combinationally on
+  ``in0_valid`` or ``in1_valid`` (Gemlik-CT interface, Ports), so the
+  parser may wait for ready before raising valid or raise valid first.
+
+The resets have no budget of their own in ``func``, and their source needs
+no timing relation to either clock. Their paths inside the block, into the
+reset synchronizers and through their clear arcs, are bounded to 1,120 ps
+from the pin.
+
+Resets
+------
+
+``rst_n`` resets the core on ``clk`` and ``presetn`` the APB bridge on
+``pclk``. Both are active low, asserted asynchronously and released through
+a two-stage reset synchronizer inside the block, so the chip may release
+them at any time relative to the clocks. They may be asserted in any order
+or alone, with the outcomes given in the Gemlik-CT interface (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clocks while it is low
+     - ready again
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - ``clk`` and ``pclk`` running
+     - after the clear pass, 256 ``clk`` cycles, when ``in0_ready``,
+       ``in1_ready`` and ``STATUS.READY`` rise
+   * - ``presetn``
+     - 4 cycles of ``pclk``
+     - ``clk`` and ``pclk`` running
+     - an access may start in the first ``pclk`` cycle after release
+
+At power-up the chip should:
+
+1. Start ``clk`` and ``pclk`` with ``rst_n`` and ``presetn`` low and
+   ``scan_en`` and ``test_mode`` at 0.
+2. Hold both resets low for at least 4 cycles of their own clock.
+3. Release both, in either order.
+4. Wait for ``in0_ready`` (or poll ``STATUS.READY`` over APB) before
+   sending records. An APB access before then is answered with ``pslverr``.
+
+Both clocks must run while either reset is low, because the bridge and the
+core finish or abandon their handshake only by seeing each other's signals
+through synchronizers. The number of cycles from the release of ``rst_n`` to
+``in0_ready`` has not been measured in a run, and is not given here beyond
+the 256 cycles of the clear pass and the two synchronizer stages.
+
+Scan
 ----
 
-The block has eight scan chains stitched after placement. Chains 0 to 6 hold
-the ``clk`` flops and chain 7 the ``pclk`` flops. ASAP7's scan flop has an
-inverting output only, so data inverts at each scan flop along a chain. The
-chain list written by the flow gives the order and polarity of every cell.
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. ``test_mode`` bypasses the reset synchronizers so that the reset pins
-control every flop directly.
+The block has eight scan chains, stitched after placement. They hold all
+8,274 flops of the block (sign-off's register count), and no chain crosses
+clocks. The chain list of the build (``scan_chains.txt``) gives the order,
+clock and polarity of every cell.
+
+.. list-table:: Scan chains, first full pass
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - clock
+     - cells
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - 1,170 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``pclk``
+     - 84
+
+.. list-table:: Mode settings
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``, ``pclk``
+     - ``rst_n``, ``presetn``
+   * - ``func``
+     - 0
+     - 0
+     - 1,120 ps, 10 ns
+     - functional resets
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns, 10 ns
+     - held high
+
+In shift, ``scan_en`` opens every clock gate and selects the scan input of
+every flop. ``test_mode`` bypasses the reset synchronizers, so the reset
+pins then reach every flop directly and must be held high while shifting.
+ASAP7's scan flop has an inverting output only, so a bit inverts at each
+cell. Every chain has an even number of cells, so a bit leaves a chain with
+the polarity it entered with. Loading every chain takes 1,170 ``clk``
+cycles, and chain 7 takes 84 ``pclk`` cycles. The two clocks may shift
+together or one at a time. The project's shift check passed on every chain
+in the first full pass, with each clock alone and with both together.
+
+Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_en`` at
+0 with ``test_mode`` at 1) has not been timed at any frequency.
 
 Power
 -----
 
-The block uses one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
-slow corner). Its straps on M8 and M9 take the chip's bumps, and the
-static-drop limit of 2% per rail assumes 3 mW in every memory macro. The
-drop is analysed with one 16 um bump per rail every 50 um in both
-directions, the VSS columns 25 um east of the VDD columns, starting 12.5 um
-in from the southwest corner of the die. A coarser bump array must be
-analysed again. Signals
-route on M1 to M7 only.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power switch and
+no second domain. The supply is 0.63 V at ``SS_EOL``, 0.7 V at ``TT`` and
+0.77 V at ``FF``.
+
+Inside the block the grid has followpin rails on M1 and M2, vertical M5
+straps over the rows (0.216 um, one pair every 1.056 um), horizontal M8
+straps and vertical M9 straps. M8 and M9 straps are 0.48 um wide with
+0.04 um between a ``VDD`` and a ``VSS`` strap, a pair every 1.04 um. Only
+the M9 straps are pins of the abstract (see the supply table above), and M8
+lies under the abstract's obstruction. The chip connects to the M9 straps
+from above.
+
+Static IR drop was analysed with the chip's bumps fed straight onto the M9
+straps under them. The bump array has one 16 um square bump per rail every
+50 um in x and y, with the ``VSS`` columns 25 um east of the ``VDD``
+columns. In the block's coordinates that puts 20 bumps on each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres in x (um)
+     - bump centres in y (um)
+   * - ``VDD``
+     - 12.5, 62.5, 112.5, 162.5, 212.5
+     - 12.5, 62.5, 112.5, 162.5
+   * - ``VSS``
+     - 37.5, 87.5, 137.5, 187.5, 237.5
+     - 12.5, 62.5, 112.5, 162.5
+
+An instance sees exactly this feed only if the chip's ``VDD`` bumps fall at
+those points in its own coordinates, that is, with its origin on a multiple
+of 50 um from the array's ``VDD`` origin. Instances placed at a pitch of
+250 um in x and 200 um in y keep that alignment, while instances abutted at
+their own width (238.41 um) do not. Any other placement, or a coarser
+array, must be analysed again. The chip's own grid above M9 and the bumps'
+resistance are in neither analysis.
+
+.. list-table:: Static IR drop, first full pass (limit 2% per rail)
+   :header-rows: 1
+
+   * - analysis
+     - feed
+     - corner and supply
+     - load
+     - ``VDD``
+     - ``VSS``
+   * - own check
+     - the bump array above
+     - ``SS_EOL``, 0.63 V
+     - cells at an activity of 0.1 on every input, propagated, and 3 mW
+       in every macro
+     - 1.50% (9.46 mV)
+     - 1.60% (10.10 mV)
+   * - sign-off
+     - every M9 strap, ideal
+     - ``TT``, 0.7 V
+     - the workload run, 68.2 mW
+     - 0.12% (0.84 mV)
+     - 0.11% (0.78 mV)
+
+The own check is the one that follows the bump plan. It ran on parasitics
+estimated from placement. Its script reports 76.83 mW of cells and 30.00 mW
+of macros, while the solver reports 81.4 mW in all. The two have not been
+reconciled yet.
+
+.. list-table:: Block power at TT, sign-off, first full pass (mW)
+   :header-rows: 1
+
+   * - group
+     - power
+   * - clock tree
+     - 4.56
+   * - flops
+     - 3.55
+   * - other logic
+     - 4.71
+   * - ten SRAM macros
+     - 55.40
+   * - block
+     - 68.22
+   * - eight instances
+     - 545.7
+
+The activity is that of the testbench's workload run (131.1 us in ``func``
+mode, both clocks at their ``func`` periods), taken
+without cell delays, so glitch power is left out. Leakage is 1.46 mW of the
+block's figure. The macro figure is the sum of the 25.40 mW that the kit's
+typical view gives at this activity and the 3 mW for each macro that the
+sign-off configuration adds. Power at ``SS_EOL`` or ``FF`` with the
+workload's activity is not available.
+
+Floorplan keep-outs
+-------------------
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers (LVTN,
+LVTP, SLVTN, SLVTP) over the whole die, so the chip routes nothing across
+an instance and connects to it only at its pins. Inside, signals use M1 to
+M7, and M8 and M9 carry only the grid.
+
+No standard cell or macro of the block stands within 2.16 um (eight rows)
+of its die edge, and every row inside ends in a tap cell, so the block's
+wells are tapped on their own and its cells need no halo. Chip cells
+abutting the die edge have not been checked with DRC across the boundary.
+The pin edges need M4 (west and east), M5 (north) and M7 (south) tracks
+free for the chip's router over the pin spans of the pin map. The project
+has set no halo around the instance and has not routed the block into a
+chip, so the halo on the pin edges is the chip's choice.
+
+Memory views
+------------
+
+The block holds ten ``fakeram_256x128`` macros (eight for the table and two
+for the counters), each 16.72 x 84 um, in a band along the south edge. The
+kit ships only a typical view of this macro. The project derives the other
+two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - macro view
+   * - ``TT``
+     - the kit's typical view as shipped
+   * - ``SS_EOL``
+     - the typical view with delays, transitions and timing checks scaled by
+       the kit's SS/TT cell ratio and then by 1.07
+   * - ``FF``
+     - the typical view with delays and transitions scaled by the kit's
+       FF/TT cell ratio, timing checks kept
+
+The block's ``SS_EOL`` and ``FF`` timing models therefore rest on estimated
+macro timing, and so does every timing figure in these notes that involves a
+macro. The macro power in the block's power and IR figures is the typical
+view's as well. Sign-off adds 3 mW for each macro to it, and the own IR
+check raises each macro to 3 mW, the figure that the specification's IR
+limit assumes.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views into ``build/gemlik_ct/views/``.
+They come from the final database, ``6_final``, or from ``7_eco`` if the ECO
+round becomes the final stage (``VIEWS_FROM=7_eco``). ``manifest.txt``
+beside the views lists each file with its source database, the commit that
+made it and its md5, and the Status section of the README names the same
+commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source database
+     - first full pass (095e9de, from ``6_final``)
+   * - layout
+     - ``gemlik_ct.gds``
+     - ``6_final``
+     - streamed by the finishing stage as ``6_final.gds``, not yet copied
+       into the views
+   * - abstract
+     - ``gemlik_ct.lef``
+     - ``6_final``
+     - written
+   * - timing model, ``SS_EOL``
+     - ``gemlik_ct_SS_EOL.lib``
+     - ``6_final`` with its SPEF
+     - written
+   * - timing model, ``TT``
+     - ``gemlik_ct_TT.lib``
+     - ``6_final`` with its SPEF
+     - not written, the ``TT`` model came with a later commit (bf81d59)
+   * - timing model, ``FF``
+     - ``gemlik_ct_FF.lib``
+     - ``6_final`` with its SPEF
+     - written
+   * - netlist without supply pins
+     - ``gemlik_ct.v``
+     - ``6_final``
+     - written
+   * - netlist with supply pins
+     - ``gemlik_ct_pg.v``
+     - ``6_final``
+     - not written
+   * - parasitics, ``SS_EOL``, ``TT``, ``FF``
+     - ``gemlik_ct_SS_EOL.spef``, ``gemlik_ct_TT.spef``,
+       ``gemlik_ct_FF.spef``
+     - ``6_final``
+     - ``SS_EOL`` and ``FF`` written, ``TT`` not
+   * - constraints, ``func``
+     - ``gemlik_ct_func.sdc``
+     - ``6_final``
+     - written as one ``gemlik_ct.sdc`` of the ``func`` mode
+   * - constraints, ``shift``
+     - ``gemlik_ct_shift.sdc``
+     - ``6_final``
+     - not written
+   * - manifest
+     - ``manifest.txt``
+     - all of the above
+     - not written
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same parasitics under each corner's name. The timing models were written
+with the ``func`` constraints less ``set_driving_cell``, so the chip's own
+driver is timed into each input.
+
+Open items
+----------
+
+These are the open items of ``signoff/pending`` at commit 095e9de, with what
+each means for the chip. The figures are from the first full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - meaning for the chip
+   * - hold at ``FF`` (sign-off)
+     - -1.46 ps on 3 of 16,996 endpoints, 3.2 ps in all, worst at
+       ``u_table.write_word[38]_reg/SI``, a shift path
+     - inside the block. The ECO round that repairs it stops in routing.
+   * - data transition (sign-off)
+     - 19 pins over 75 ps at ``SS_EOL``, worst 96.9 ps on the scan
+       enable's root net (2 pins at ``TT`` and ``FF``)
+     - inside the block, on the ``scan_en`` tree. The ECO round that repairs
+       it stops in routing.
+   * - clock insertion (own check)
+     - 375.4 ps at ``SS_EOL`` against 350 ps. Three attempts missed it
+       (372.3, 378.1 and 364.9 ps), limited by a nine-stage trunk of about
+       220 ps and the clock gates of the lane 1 ingress and the table's
+       background write at their slew limit.
+     - the balancing figures above may still change
+   * - clock transition (own check)
+     - 50.3 ps at ``clk_copy_39/A`` at ``SS_EOL``, 5 tree pins over 45 ps
+     - inside the block. The ECO round that sizes their drivers stops in
+       routing.
+   * - clock trunk layers (own check)
+     - 135 of 1,046 tree nets above the leaf drivers carry 630 um on M1 to M5
+       beyond pin access
+     - inside the block
+   * - ECO round
+     - ``make eco`` stops in detailed routing with DRT-1231 on
+       ``u_ingress0.g_entry[2].data[82]_reg/D``, cause not found
+     - the views come from ``6_final`` until the ECO round completes
+   * - IR check's bad input
+     - the thin-grid case fails on grid connectivity (PSM-0069) instead of
+       on the drop with the current grid
+     - the IR check's rejection of a thin grid was shown on the trial grid
+       only
+
+Not yet available
+-----------------
+
+No run has produced the following yet, so these notes do not give it:
+
+- the ``TT`` timing model and SPEF, the netlist with supply pins, the
+  ``shift`` constraints, the GDS in the views folder and the manifest, which
+  the reworked views script will write
+- the cycle count from the release of ``rst_n`` to ``in0_ready``
+- timing of a scan capture cycle
+- power at ``SS_EOL`` and ``FF`` with the workload's activity
+- an IR analysis with the chip's grid, bump resistance or any other bump
+  alignment
+- a route of the block into a chip, DRC across its boundary, or an analysis
+  of neighbours at any distance from its edges
+- an explanation of the gap between the timing model's clock tree paths and
+  the other insertion figures, and of the IR check's two power totals
