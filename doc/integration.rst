@@ -112,8 +112,8 @@ The tree was built and signed off with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
 (sign-off timing report, first full pass). A slower edge at the pin adds to
 the insertion delay and to the transitions in the tree, which are already
-over the 45 ps limit at five pins. The pin loads the spine with 2.58 fF at ``SS_EOL`` and 3.08 fF at
-``FF`` (timing models, first full pass).
+over the 45 ps limit at five pins. The pin loads the spine with 2.58 fF at
+``SS_EOL`` and 3.08 fF at ``FF`` (timing models, first full pass).
 
 Port budgets
 ------------
