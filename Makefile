@@ -74,6 +74,13 @@ place: $(PLACE_DEPS)
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench -j $(THREADS) --out build/signoff_bench
 
+# Buffers of a layout by origin (BUFFERS_FROM, default the final database)
+BUFFERS_FROM ?= 6_final
+.PHONY: buffer_report
+buffer_report:
+	$(OPENROAD) -no_splash -python -exit tests/buffer_origins.py $(BUILD_DIR)/$(BUFFERS_FROM).odb \
+		| tee $(BUILD_DIR)/$(BUFFERS_FROM)_buffers.rpt
+
 clean:
 	rm -rf $(BUILD_DIR) $(LIB_DIR) build/signoff_bench
 
