@@ -34,7 +34,7 @@ VIEWS_OUTPUTS = $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).v 
     $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.spef $(BUILD_DIR)/views/$(DESIGN)_TT.spef \
     $(BUILD_DIR)/views/$(DESIGN)_FF.spef
 
-.PHONY: cts route finish eco views
+.PHONY: cts route finish eco views reports trunk_report pictures check_views
 
 cts: place
 	$(call stage,cts,$(BUILD_DIR),$(CTS_INPUTS),$(THREADS),$(CTS_OUTPUTS),\
@@ -57,3 +57,65 @@ eco: finish
 views: $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
 	$(call stage,views,$(BUILD_DIR),$(VIEWS_INPUTS),$(THREADS) $(VIEWS_FROM),$(VIEWS_OUTPUTS),\
 		GCT_VIEWS_FROM=$(VIEWS_FROM) $(BACKEND_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.log)
+
+# Timing reports
+# One session for each mode and corner, on the parasitics that sign-off
+# judged. They exist only after a sign-off run, so the target fails without
+# them unless REPORTS_SPEF_DIR names other SPEF files (CORNER.spef).
+REPORTS_FROM ?= 6_final
+REPORTS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+REPORTS_DIR ?= $(BUILD_DIR)/reports
+REPORT_RUNS := func_SS_EOL shift_SS_EOL func_FF shift_FF
+REPORT_TARGETS := $(addprefix report_,$(REPORT_RUNS))
+
+.PHONY: $(REPORT_TARGETS)
+
+reports: $(REPORT_TARGETS)
+	@{ echo "Timing excerpts of $(BUILD_DIR)/$(REPORTS_FROM).odb with $(REPORTS_SPEF_DIR)/CORNER.spef," \
+		"written by 'make reports REPORTS_FROM=$(REPORTS_FROM)' (flow/reports.tcl) at commit $$(git rev-parse --short HEAD)."; \
+		echo "Slack in ps. Full reports in $(REPORTS_DIR)/MODE_CORNER."; echo; \
+		for run in $(REPORT_RUNS); do cat $(REPORTS_DIR)/$$run/summary.txt; echo; done; \
+		for run in $(REPORT_RUNS); do cat $(REPORTS_DIR)/$$run/excerpt.txt; echo; done; \
+	} > $(REPORTS_DIR)/timing_excerpt.txt
+	@echo "reports: excerpt in $(REPORTS_DIR)/timing_excerpt.txt"
+
+$(REPORT_TARGETS): report_%:
+	@test -f $(BUILD_DIR)/$(REPORTS_FROM).odb || { echo "reports: FAIL missing $(BUILD_DIR)/$(REPORTS_FROM).odb" >&2; exit 1; }
+	@corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	test -f $(REPORTS_SPEF_DIR)/$$corner.spef || { echo "reports: FAIL no sign-off parasitics" \
+		"$(REPORTS_SPEF_DIR)/$$corner.spef; run sign-off first or give REPORTS_SPEF_DIR" >&2; exit 1; }
+	@mkdir -p $(REPORTS_DIR)/$*
+	GCT_REPORT_ODB=$(BUILD_DIR)/$(REPORTS_FROM).odb GCT_REPORT_MODE=$(firstword $(subst _, ,$*)) \
+	GCT_REPORT_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+	GCT_REPORT_SPEF=$(REPORTS_SPEF_DIR)/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).spef \
+	GCT_REPORT_DIR=$(REPORTS_DIR)/$* $(BACKEND_RUN) flow/reports.tcl 2>&1 | tee $(REPORTS_DIR)/$*/reports.log
+
+# Clock trunk report
+# Lists every net from the clk port to the inputs of the leaf drivers, and
+# fails only where the listing could not be completed. The own check
+# check_trunk fails on any wire below M6 beyond pin access as well.
+TRUNK_FROM ?= 6_final
+
+trunk_report:
+	@test -f $(BUILD_DIR)/$(TRUNK_FROM).odb || { echo "trunk_report: FAIL missing $(BUILD_DIR)/$(TRUNK_FROM).odb" >&2; exit 1; }
+	@status=0; $(OPENROAD) -no_splash -python -exit tests/trunk_report.py --pieces $(BUILD_DIR)/$(TRUNK_FROM).odb \
+		> $(BUILD_DIR)/trunk_report.txt 2>&1 || status=$$?; \
+	grep -E '^(Total below M6|trunk_report: (PASS|FAIL [0-9.]+ um and|FAIL .*incomplete))' $(BUILD_DIR)/trunk_report.txt || true; \
+	echo "trunk_report: $(BUILD_DIR)/trunk_report.txt (exit status $$status)"; \
+	test $$status -le 1
+
+# Layout pictures
+# Cells by unit with the macros and the clock trunk, and the trunk alone with
+# whatever lies below M6 beyond pin access. Drawn by KLayout's Python.
+PICTURES_FROM ?= 6_final
+PICTURES_DIR ?= $(BUILD_DIR)/pictures
+PYTHON_EXE ?=
+
+pictures:
+	@test -f $(BUILD_DIR)/$(PICTURES_FROM).odb || { echo "pictures: FAIL missing $(BUILD_DIR)/$(PICTURES_FROM).odb" >&2; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "pictures: FAIL PYTHON_EXE (KLayout's Python) is not set" >&2; exit 1; }
+	@mkdir -p $(PICTURES_DIR) $(BUILD_DIR)/pictures
+	$(OPENROAD) -no_splash -python -exit flow/picture_shapes.py $(BUILD_DIR)/$(PICTURES_FROM).odb \
+		$(BUILD_DIR)/pictures/shapes.json 2>&1 | tee $(BUILD_DIR)/pictures/shapes.log
+	$(PYTHON_EXE) flow/pictures.py $(BUILD_DIR)/pictures/shapes.json $(PICTURES_DIR)/layout_units.png \
+		$(PICTURES_DIR)/clock_trunk.png
