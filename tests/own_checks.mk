@@ -35,10 +35,15 @@ $(CLOCK_CHECKS): check_clocks_%:
 	GCT_MODE=$(firstword $(subst _, ,$*)) GCT_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
 		$(CHECK_OPENROAD) tests/clock_checks.tcl 2>&1 | tee $(CHECK_DIR)/clocks_$*.log
 
+# The full listing, every piece below M6 included, goes to the log only
 check_trunk:
 	@mkdir -p $(CHECK_DIR)
-	$(OPENROAD) -no_splash -python -exit tests/trunk_report.py $(CHECK_ODB) 2>&1 \
-		| tee $(CHECK_DIR)/trunk_report.log
+	@status=0; $(OPENROAD) -no_splash -python -exit tests/trunk_report.py --pieces $(CHECK_ODB) \
+		> $(CHECK_DIR)/trunk_report.log 2>&1 || status=$$?; \
+	grep -E '^(Total below M6|FIGURE|trunk_report: (PASS|FAIL [0-9.]+ um and|FAIL .*incomplete|FAIL missing|FAIL cannot))' \
+		$(CHECK_DIR)/trunk_report.log || true; \
+	echo "check_trunk: exit status $$status, full listing in $(CHECK_DIR)/trunk_report.log"; \
+	exit $$status
 
 check_figures:
 	@mkdir -p $(CHECK_DIR)

@@ -1,4 +1,7 @@
-"""Clock trunk wiring by layer, run as: openroad -python -exit tests/trunk_report.py DATABASE"""
+"""Clock trunk wiring by layer, run as: openroad -python -exit tests/trunk_report.py [--pieces] DATABASE
+
+Exit status 0 when nothing lies below M6 beyond pin access, 1 when something
+does, 2 when the report could not be completed."""
 
 import argparse
 import os
@@ -83,8 +86,8 @@ def uncovered(low, high, intervals):
 
 
 def measure(net, margin):
-    """Wire length per layer (centre lines), the part of it on M1 to M5 that
-    lies beyond pin access, and the vias below M6 beyond pin access."""
+    """Wire length per layer (centre lines), and every piece on M1 to M5, wire
+    or via, with the part of it that lies beyond pin access."""
     wire = net.getWire()
     if wire is None:
         raise ReportError(f"{net.getName()} is not routed")
@@ -92,8 +95,7 @@ def measure(net, margin):
         raise ReportError(f"{net.getName()} has only global routing")
     zones = expanded_pins(net, margin)
     lengths = {}
-    beyond = 0
-    stray_vias = []
+    pieces = []
     iterator = odb.dbWirePathItr()
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
@@ -106,31 +108,50 @@ def measure(net, margin):
                 bottom = via.getBottomLayer().getName()
                 x = (shape.xMin() + shape.xMax()) // 2
                 y = (shape.yMin() + shape.yMax()) // 2
-                if bottom in LOW_LAYERS and not any(
-                        zone[0] <= x <= zone[2] and zone[1] <= y <= zone[3] for zone in zones):
-                    stray_vias.append((via.getName(), x, y))
+                if bottom in LOW_LAYERS:
+                    inside = any(zone[0] <= x <= zone[2] and zone[1] <= y <= zone[3] for zone in zones)
+                    pieces.append(("via", via.getName(), (x, y, x, y), 0, 0 if inside else 1))
                 continue
             layer = shape.getTechLayer().getName()
             dx = shape.xMax() - shape.xMin()
             dy = shape.yMax() - shape.yMin()
             # A segment's box is its centre line extended by half its width at each end
             if dx >= dy:
-                low, high, middle = shape.xMin() + dy / 2, shape.xMax() - dy / 2, (shape.yMin() + shape.yMax()) / 2
+                middle = (shape.yMin() + shape.yMax()) / 2
+                low, high = shape.xMin() + dy / 2, shape.xMax() - dy / 2
+                line = (low, middle, high, middle)
                 intervals = [(zone[0], zone[2]) for zone in zones if zone[1] <= middle <= zone[3]]
             else:
-                low, high, middle = shape.yMin() + dx / 2, shape.yMax() - dx / 2, (shape.xMin() + shape.xMax()) / 2
+                middle = (shape.xMin() + shape.xMax()) / 2
+                low, high = shape.yMin() + dx / 2, shape.yMax() - dx / 2
+                line = (middle, low, middle, high)
                 intervals = [(zone[1], zone[3]) for zone in zones if zone[0] <= middle <= zone[2]]
             length = max(high - low, 0)
             lengths[layer] = lengths.get(layer, 0) + length
             if layer in LOW_LAYERS and length > 0:
-                beyond += uncovered(low, high, intervals)
-    return lengths, beyond, stray_vias
+                pieces.append(("wire", layer, line, length, uncovered(low, high, intervals)))
+    return lengths, pieces
+
+
+def piece_line(piece, dbu):
+    kind, name, (x0, y0, x1, y1), length, beyond = piece
+    if kind == "via":
+        place = f"at ({x0 / dbu:.3f}, {y0 / dbu:.3f})"
+        mark = "beyond pin access" if beyond else "pin access"
+        return f"{'':>6}via  {name:<12} {place:<44} {mark}"
+    place = f"({x0 / dbu:.3f}, {y0 / dbu:.3f}) to ({x1 / dbu:.3f}, {y1 / dbu:.3f})"
+    if beyond / dbu > 0.001:
+        mark = f"beyond pin access {beyond / dbu:.3f} um"
+    else:
+        mark = "pin access"
+    return f"{'':>6}wire {name:<12} {place:<44} {length / dbu:8.3f} um  {mark}"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--port", default="clk")
+    parser.add_argument("--pieces", action="store_true", help="list every piece below M6 under its net")
     args = parser.parse_args()
 
     try:
@@ -153,46 +174,77 @@ def main():
         print(f"within {PIN_ACCESS_UM:g} um of a pin of the same net (the pin's bounding box grown")
         print(f"by {PIN_ACCESS_UM:g} um on every side). Lengths are centre lines in um, 'beyond' is")
         print("the length on M1 to M5 outside pin access and 'vias' the vias below M6 outside it.")
+        if args.pieces:
+            print("Under each net, every wire piece on M1 to M5 and every via with its bottom there is")
+            print("listed with its place in um and marked as pin access or beyond it.")
         print()
         header = f"{'level':>5} {'net':<40} {'cells':>5} {'sinks':>5} " + \
             " ".join(f"{layer:>8}" for layer in LOW_LAYERS + TRUNK_LAYERS) + f" {'beyond':>8} {'vias':>5}"
         print(header)
 
         failures = []
+        unread = []
         totals = {}
+        beyond_total = 0
+        stray_total = 0
+        bad_nets = 0
         for level, net, cells, sinks in sorted(trunk, key=lambda item: (item[0], item[1].getName())):
             try:
-                lengths, beyond, stray_vias = measure(net, PIN_ACCESS_UM * dbu)
+                lengths, pieces = measure(net, PIN_ACCESS_UM * dbu)
             except ReportError as error:
-                failures.append(str(error))
+                unread.append(str(error))
                 print(f"{level:>5} {net.getName():<40} {cells:>5} {sinks:>5} not routed")
                 continue
             for layer, length in lengths.items():
                 totals[layer] = totals.get(layer, 0) + length
-            beyond_um = beyond / dbu
+            beyond_um = sum(piece[4] for piece in pieces if piece[0] == "wire") / dbu
+            stray_vias = sum(piece[4] for piece in pieces if piece[0] == "via")
             print(f"{level:>5} {net.getName():<40} {cells:>5} {sinks:>5} " +
                   " ".join(f"{lengths.get(layer, 0) / dbu:>8.2f}" for layer in LOW_LAYERS + TRUNK_LAYERS) +
-                  f" {beyond_um:>8.2f} {len(stray_vias):>5}")
+                  f" {beyond_um:>8.2f} {stray_vias:>5}")
+            if args.pieces:
+                for piece in pieces:
+                    print(piece_line(piece, dbu))
             upper = [layer for layer in lengths if layer not in ALL_LAYERS or layer in ("M8", "M9")]
             if upper:
                 failures.append(f"{net.getName()} has wire on {', '.join(upper)}")
             if beyond_um > 0.001 or stray_vias:
-                failures.append(f"{net.getName()}: {beyond_um:.2f} um on M1-M5 and {len(stray_vias)} vias "
+                failures.append(f"{net.getName()}: {beyond_um:.2f} um on M1-M5 and {stray_vias} vias "
                                 f"below M6 beyond pin access")
+                beyond_total += beyond_um
+                stray_total += stray_vias
+                bad_nets += 1
 
         print()
+        if unread:
+            print(f"Total below M6 beyond pin access: unknown, {len(unread)} of {len(trunk)} trunk nets not measured")
+        else:
+            print(f"Total below M6 beyond pin access: {beyond_total:.2f} um of wire and {stray_total} vias, "
+                  f"on {bad_nets} of {len(trunk)} trunk nets")
         print(f"FIGURE trunk_nets {len(trunk)}")
         for layer in LOW_LAYERS + TRUNK_LAYERS:
             print(f"FIGURE trunk_wire_{layer}_um {totals.get(layer, 0) / dbu:.2f}")
+        print(f"FIGURE trunk_beyond_pin_access_um {beyond_total:.2f}")
+        print(f"FIGURE trunk_beyond_pin_access_vias {stray_total}")
+        print(f"FIGURE trunk_nets_beyond_pin_access {bad_nets}")
+        # A net that can't be measured leaves the total unknown
+        for failure in unread:
+            print(f"trunk_report: FAIL {failure}")
+        for failure in failures:
+            print(f"trunk_report: FAIL {failure}")
+        if unread:
+            print(f"trunk_report: FAIL {len(unread)} trunk nets could not be measured, so the total is incomplete")
+            return 2
         if failures:
-            for failure in failures:
-                print(f"trunk_report: FAIL {failure}")
+            print(f"trunk_report: FAIL {beyond_total:.2f} um and {stray_total} vias below M6 beyond pin access "
+                  f"on {bad_nets} of {len(trunk)} nets")
             return 1
         print("trunk_report: PASS")
         return 0
     except ReportError as error:
         print(f"trunk_report: FAIL {error}")
-        return 1
+        return 2
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())
