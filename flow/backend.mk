@@ -25,14 +25,14 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 
-# Views come from the final database, or from the ECO round's with VIEWS_FROM=7_eco
+# Views come from the final database, or from the ECO round's with
+# VIEWS_FROM=7_eco. VIEWS_DEPS= builds them from a database already in
+# BUILD_DIR without checking the stages before it.
 VIEWS_FROM ?= 6_final
-VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb flow/views.tcl $(BACKEND_COMMON)
-VIEWS_OUTPUTS = $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).v \
-    $(BUILD_DIR)/views/$(DESIGN).sdc $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.lib \
-    $(BUILD_DIR)/views/$(DESIGN)_TT.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib \
-    $(BUILD_DIR)/views/$(DESIGN)_SS_EOL.spef $(BUILD_DIR)/views/$(DESIGN)_TT.spef \
-    $(BUILD_DIR)/views/$(DESIGN)_FF.spef
+VIEWS_DEPS ?= $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
+VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb $(BUILD_DIR)/$(VIEWS_FROM).gds flow/views.tcl $(BACKEND_COMMON)
+VIEWS_OUTPUTS = $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _pg.v _SS_EOL.lib _TT.lib _FF.lib \
+    _SS_EOL.spef _TT.spef _FF.spef _func.sdc _shift.sdc) $(BUILD_DIR)/views/manifest.txt
 
 .PHONY: cts route finish eco views reports trunk_report pictures check_views
 
@@ -54,7 +54,7 @@ eco: finish
 		GCT_FINISH_FROM=$(BUILD_DIR)/7_eco_route.odb GCT_FINISH_NAME=7_eco \
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/eco_finish.log)
 
-views: $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
+views: $(VIEWS_DEPS)
 	$(call stage,views,$(BUILD_DIR),$(VIEWS_INPUTS),$(THREADS) $(VIEWS_FROM),$(VIEWS_OUTPUTS),\
 		GCT_VIEWS_FROM=$(VIEWS_FROM) $(BACKEND_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.log)
 
@@ -119,3 +119,48 @@ pictures:
 		$(BUILD_DIR)/pictures/shapes.json 2>&1 | tee $(BUILD_DIR)/pictures/shapes.log
 	$(PYTHON_EXE) flow/pictures.py $(BUILD_DIR)/pictures/shapes.json $(PICTURES_DIR)/layout_units.png \
 		$(PICTURES_DIR)/clock_trunk.png
+
+# View read-back
+# Each view is read as an integrator would: LEF and each timing model in
+# OpenROAD through a wrapper, the GDS in KLayout, netlists, SPEF and SDC in
+# OpenSTA. tests/check_views.py then compares them and the model's port
+# timing with the flat timing.
+CHECK_VIEWS_FROM ?= $(BUILD_DIR)/views
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+VIEWS_SS_EOL_LIBS = $(sort $(wildcard $(LIB_DIR)/SS_EOL/*.lib))
+VIEWS_FF_LIBS = $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*.lib* $(KIT_LIB_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*)) \
+    $(LIB_DIR)/FF/fakeram_256x128_FF.lib
+VIEWS_MODEL_CHECKS := $(addprefix check_views_model_,SS_EOL TT FF)
+VIEWS_FLAT_CHECKS := check_views_flat_func_SS_EOL check_views_flat_shift_SS_EOL check_views_flat_func_FF \
+    check_views_flat_ports_SS_EOL check_views_flat_ports_FF check_views_flat_pg
+VIEWS_RUN = GCT_VIEWS_DIR=$(CHECK_VIEWS_FROM) GCT_CHECK_DIR=$(VIEWS_CHECK_DIR)
+
+.PHONY: check_views_gds $(VIEWS_MODEL_CHECKS) $(VIEWS_FLAT_CHECKS)
+
+check_views: check_views_gds $(VIEWS_MODEL_CHECKS) $(VIEWS_FLAT_CHECKS)
+	$(PYTHON) tests/check_views.py $(CHECK_VIEWS_FROM) $(VIEWS_CHECK_DIR) $(BUILD_DIR)/reports \
+		| tee $(VIEWS_CHECK_DIR)/summary.txt
+
+check_views_gds:
+	@test -n "$(PYTHON_EXE)" || { echo "check_views: FAIL PYTHON_EXE (KLayout's Python) is not set" >&2; exit 1; }
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(PYTHON_EXE) tests/check_views_gds.py $(CHECK_VIEWS_FROM) $(VIEWS_CHECK_DIR)/gds.txt
+
+$(VIEWS_MODEL_CHECKS): check_views_model_%:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_RUN) GCT_CORNER=$* $(OPENROAD) -no_splash -threads 1 -exit tests/check_views_model.tcl \
+		2>&1 | tee $(VIEWS_CHECK_DIR)/model_$*.log
+
+# OpenSTA sessions: label, corner, SDC
+check_views_flat_func_SS_EOL: VIEWS_FLAT = func_SS_EOL SS_EOL $(CHECK_VIEWS_FROM)/gemlik_ct_func.sdc
+check_views_flat_shift_SS_EOL: VIEWS_FLAT = shift_SS_EOL SS_EOL $(CHECK_VIEWS_FROM)/gemlik_ct_shift.sdc
+check_views_flat_func_FF: VIEWS_FLAT = func_FF FF $(CHECK_VIEWS_FROM)/gemlik_ct_func.sdc
+check_views_flat_ports_SS_EOL: VIEWS_FLAT = ports_SS_EOL SS_EOL tests/cases/views_ports.sdc
+check_views_flat_ports_FF: VIEWS_FLAT = ports_FF FF tests/cases/views_ports.sdc
+check_views_flat_pg: VIEWS_FLAT = pg FF none
+
+$(VIEWS_FLAT_CHECKS):
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_RUN) GCT_LABEL=$(word 1,$(VIEWS_FLAT)) GCT_CORNER=$(word 2,$(VIEWS_FLAT)) GCT_SDC=$(word 3,$(VIEWS_FLAT)) \
+	GCT_LIBS="$(if $(filter FF,$(word 2,$(VIEWS_FLAT))),$(VIEWS_FF_LIBS),$(VIEWS_SS_EOL_LIBS))" \
+		sta -no_init -exit tests/check_views_flat.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/$(word 1,$(VIEWS_FLAT)).log

@@ -1,4 +1,4 @@
-# Hand-off views: abstract, timing models, netlist, parasitics and constraints
+# Hand-off views: GDS, abstract, timing models, netlists, parasitics and constraints, all from one database
 
 set flow_dir [file dirname [file normalize [info script]]]
 set design gemlik_ct
@@ -7,45 +7,51 @@ if {[info exists ::env(GCT_VIEWS_FROM)]} {
   set source_name $::env(GCT_VIEWS_FROM)
 }
 
-# Timing model of one corner
-# A session of its own for each corner, with only that corner's Liberty
-# loaded, because with both loaded the fast model took the slow corner's
-# clock-to-output. The SDC is the functional one without set_driving_cell,
-# which would otherwise be counted into every arc of the model.
+# Sub-sessions
+# Each timing model and each mode's constraints come from a session of its
+# own with only one corner loaded, because with several corners loaded the
+# fast model took the slow corner's clock-to-output.
 if {[info exists ::env(GCT_VIEW_CORNER)]} {
   set corner $::env(GCT_VIEW_CORNER)
-  set root_dir [file dirname $flow_dir]
-  set build_dir [file normalize $::env(GCT_BUILD_DIR)]
-  set lib_dir [file normalize $::env(GCT_LIB_DIR)]
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  set ::env(GCT_CORNERS) $corner
+  source [file join $flow_dir common.tcl]
   set views_dir $build_dir/views
-  set_thread_count $::env(FLOW_THREADS)
-  suppress_message STA 1212
-
-  if {$corner eq "SS_EOL"} {
-    set libs [glob $lib_dir/SS_EOL/*.lib]
-  } elseif {$corner eq "TT"} {
-    set libs [concat [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_TT_nldm_2*.lib.gz] \
-      [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_TT_nldm_220123.lib] \
-      [list $platform_dir/lib/NLDM/fakeram_256x128.lib]]
-  } elseif {$corner eq "FF"} {
-    set libs [concat [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,SLVT}_FF_nldm_2*.lib.gz] \
-      [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_FF_nldm_220123.lib] \
-      [glob $lib_dir/FF/fakeram_256x128*.lib]]
-  } else {
-    utl::error FLW 110 "no Liberty set for corner $corner"
-  }
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  read_db $build_dir/$source_name.odb
-  source $platform_dir/setRC.tcl
+  load_checkpoint $build_dir/$source_name.odb
   read_spef $views_dir/${design}_$corner.spef
-
+  set ::scan_control_free 0
   set ::clock_tree_built 1
-  read_sdc $views_dir/model_sdc/gemlik_ct_func.sdc
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-  utl::info FLW 111 "timing model for $corner in views/${design}_$corner.lib"
+
+  if {$::env(GCT_VIEW_KIND) eq "model"} {
+    # The functional SDC without set_driving_cell, which would otherwise be
+    # counted into every arc of the model
+    read_sdc $views_dir/model_sdc/gemlik_ct_func.sdc
+    read_spef $views_dir/${design}_$corner.spef
+    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+    utl::info FLW 111 "timing model for $corner in views/${design}_$corner.lib"
+  } else {
+    # The mode's SDC as sign-off reads it, written back with the port budgets
+    # resolved to their reference register. In shift the clock gates' SE pins
+    # are left unknown, as in flow/reports.tcl, so that the registers behind
+    # the gates keep their clock and count in the mean arrival.
+    set mode $::env(GCT_VIEW_MODE)
+    if {$mode eq "shift"} {
+      set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+    }
+    read_sdc $root_dir/constraints/gemlik_ct_$mode.sdc
+    write_sdc -no_timestamp $views_dir/${design}_$mode.sdc.body
+    set output [open $views_dir/${design}_$mode.sdc w]
+    puts $output "# $design, mode $mode, written by flow/views.tcl from constraints/gemlik_ct_$mode.sdc on $source_name at $corner"
+    puts $output "# Port budgets count from the reference register named in each set_input_delay and set_output_delay."
+    if {$mode eq "shift"} {
+      puts $output "# set_logic_dc on the ICG SE pins lets OpenSTA pass the clock through the gates with scan_en at 1."
+    }
+    set input [open $views_dir/${design}_$mode.sdc.body]
+    puts -nonewline $output [read $input]
+    close $input
+    close $output
+    file delete $views_dir/${design}_$mode.sdc.body
+    utl::info FLW 113 "constraints for $mode in views/${design}_$mode.sdc"
+  }
   exit
 }
 
@@ -53,25 +59,32 @@ if {[info exists ::env(GCT_VIEW_CORNER)]} {
 source [file join $flow_dir common.tcl]
 load_checkpoint $build_dir/$source_name.odb
 set views_dir $build_dir/views
+file delete -force $views_dir
 file mkdir $views_dir
 
-set ::scan_control_free 0
-set ::clock_tree_built 1
-read_sdc $root_dir/constraints/gemlik_ct_func.sdc
+# GDS
+# The finishing stage streams each database it writes, so the GDS of the
+# same name is this database's layout.
+set gds_file $build_dir/$source_name.gds
+if {![file exists $gds_file] || [file mtime $gds_file] < [file mtime $build_dir/$source_name.odb]} {
+  utl::error FLW 114 "no GDS streamed from $source_name.odb: $gds_file is missing or older"
+}
+file copy $gds_file $views_dir/$design.gds
 
-# Abstract and netlist
-# Fill and taps carry no logic and stay out of the netlist.
+# Abstract and netlists
+# Fill and taps carry no logic and stay out of both netlists.
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/$design.v
-write_sdc $views_dir/$design.sdc
+write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $views_dir/${design}_pg.v
 
 # Parasitics
 # The platform has one set of extraction rules, so every corner carries the
-# same SPEF, written once for each so that a reader finds it by corner.
+# same SPEF, written once and copied so that a reader finds it by corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {SS_EOL TT FF} {
-  write_spef $views_dir/${design}_$corner.spef
+write_spef $views_dir/${design}_SS_EOL.spef
+foreach corner {TT FF} {
+  file copy $views_dir/${design}_SS_EOL.spef $views_dir/${design}_$corner.spef
 }
 
 # Model constraints
@@ -91,13 +104,40 @@ foreach name {gemlik_ct_func.sdc gemlik_ct_common.sdc} {
   close $output
 }
 
+proc sub_session {args} {
+  global thread_count
+  exec env {*}$args GCT_VIEWS_FROM=$::source_name FLOW_THREADS=$thread_count \
+    openroad -no_splash -threads $thread_count -exit [info script] >@ stdout 2>@ stderr
+}
+
 # Timing models, one session a corner
 foreach corner {SS_EOL TT FF} {
-  file delete $views_dir/${design}_$corner.lib
-  exec env GCT_VIEW_CORNER=$corner GCT_BUILD_DIR=$build_dir GCT_LIB_DIR=$lib_dir \
-    FLOW_THREADS=$thread_count openroad -no_splash -threads $thread_count -exit [info script] \
-    >@ stdout 2>@ stderr
+  sub_session GCT_VIEW_KIND=model GCT_VIEW_CORNER=$corner
   if {![file exists $views_dir/${design}_$corner.lib]} {
     utl::error FLW 112 "no timing model was written for $corner"
   }
 }
+
+# Constraints of each mode, at the slow corner where the block is closed
+foreach mode {func shift} {
+  sub_session GCT_VIEW_KIND=sdc GCT_VIEW_CORNER=SS_EOL GCT_VIEW_MODE=$mode
+  if {![file exists $views_dir/${design}_$mode.sdc]} {
+    utl::error FLW 115 "no constraints were written for $mode"
+  }
+}
+
+# Manifest
+set commit [string trim [exec git -C $root_dir rev-parse --short HEAD]]
+if {[string trim [exec git -C $root_dir status --porcelain --untracked-files=no]] ne ""} {
+  append commit " with uncommitted changes"
+}
+set manifest [open $views_dir/manifest.txt w]
+puts $manifest "# $design hand-off views from build/$design/$source_name.odb at commit $commit, written by flow/views.tcl"
+puts $manifest [format "%-26s %-16s %-34s %s" file source md5 bytes]
+foreach name [list $design.gds $design.lef ${design}_SS_EOL.lib ${design}_TT.lib ${design}_FF.lib $design.v ${design}_pg.v \
+    ${design}_SS_EOL.spef ${design}_TT.spef ${design}_FF.spef ${design}_func.sdc ${design}_shift.sdc] {
+  set digest [lindex [exec md5sum $views_dir/$name] 0]
+  puts $manifest [format "%-26s %-16s %-34s %d" $name $source_name.odb $digest [file size $views_dir/$name]]
+}
+close $manifest
+utl::info FLW 116 "views of $source_name in $views_dir, listed in manifest.txt"

@@ -1,0 +1,179 @@
+"""Summary of the view read-backs, run as: python3 tests/check_views.py VIEWS_DIR CHECK_DIR REPORTS_DIR
+
+Every item that can't be read fails. The model may be pessimistic against the
+flat timing, but not optimistic by more than MODEL_MARGIN_PS at any port."""
+
+import os
+import re
+import sys
+
+MODEL_MARGIN_PS = 5.0
+REPORT_MATCH_PS = 0.05
+FLAT_SESSIONS = {"func_SS_EOL": "func_SS_EOL", "shift_SS_EOL": "shift_SS_EOL", "func_FF": "func_FF"}
+
+
+class Summary:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, text):
+        self.failures.append(text)
+        print(f"check_views: FAIL {text}")
+
+    def note(self, text):
+        print(f"check_views: {text}")
+
+
+def read_lines(path, summary):
+    if not os.path.isfile(path):
+        summary.fail(f"missing {path}")
+        return []
+    with open(path) as stream:
+        return [line.rstrip("\n") for line in stream]
+
+
+def facts(path, summary):
+    found = {}
+    for line in read_lines(path, summary):
+        words = line.split()
+        if len(words) >= 3:
+            found[(words[0], words[1])] = words[2:]
+    return found
+
+
+def port_bits(netlist):
+    bits = 0
+    with open(netlist) as stream:
+        head = stream.read(200000).split(");", 1)[1]
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", head, re.M):
+        if match.group(2) is None:
+            bits += 1
+        else:
+            bits += abs(int(match.group(2)) - int(match.group(3))) + 1
+    return bits
+
+
+def port_slacks(path, summary):
+    slacks = {}
+    for line in read_lines(path, summary):
+        match = re.match(r"^(\w+) (input|output) (\S+) setup (\S+) hold (\S+)$", line)
+        if not match:
+            summary.fail(f"unparsed line in {path}: {line}")
+            continue
+        slacks[match.group(3)] = (match.group(2), match.group(4), match.group(5))
+    if not slacks:
+        summary.fail(f"no port slacks in {path}")
+    return slacks
+
+
+def main():
+    views_dir, check_dir, reports_dir = sys.argv[1:4]
+    summary = Summary()
+
+    # GDS against the LEF outline
+    gds = facts(f"{check_dir}/gds.txt", summary)
+    if gds.get(("gds", "top_cells")) != ["gemlik_ct"]:
+        summary.fail(f"GDS top cells {gds.get(('gds', 'top_cells'))}, expected gemlik_ct alone")
+    if gds.get(("gds", "equal_to_lef_outline")) != ["yes"]:
+        summary.fail(f"GDS bounding box {gds.get(('gds', 'bbox_um'))} differs from the LEF outline "
+                     f"{gds.get(('lef', 'outline_um'))}")
+    else:
+        summary.note(f"GDS top cell gemlik_ct, bounding box {' '.join(gds[('gds', 'bbox_um')])} um equals the LEF "
+                     f"outline, {gds[('gds', 'layers')][0]} layers")
+
+    # LEF as the model sessions read it
+    lef = facts(f"{check_dir}/model_SS_EOL.txt", summary)
+    bits = port_bits(f"{views_dir}/gemlik_ct.v")
+    pins = int(lef.get(("lef", "signal_pins"), ["-1"])[0])
+    if pins != bits:
+        summary.fail(f"LEF has {pins} signal pins, the netlist {bits} port bits")
+    supplies = " ".join(lef.get(("lef", "supply_pins"), []))
+    if "VDD:POWER" not in supplies or "VSS:GROUND" not in supplies:
+        summary.fail(f"LEF supply pins are '{supplies}', expected VDD and VSS")
+    if not lef.get(("lef", "obstructions_by_layer")):
+        summary.fail("LEF has no obstructions")
+    if lef.get(("lef", "class")) and lef[("lef", "class")][0] != "BLOCK":
+        summary.fail(f"LEF class {lef[('lef', 'class')][0]}, expected BLOCK")
+    summary.note(f"LEF class {' '.join(lef.get(('lef', 'class'), ['?']))}, {pins} signal pins for {bits} port bits, "
+                 f"supply pins {supplies}, pin shapes {' '.join(lef.get(('lef', 'pin_shapes_by_layer'), []))}, "
+                 f"obstructions {' '.join(lef.get(('lef', 'obstructions_by_layer'), []))}")
+
+    # Netlists and parasitics in OpenSTA
+    for label in list(FLAT_SESSIONS) + ["ports_SS_EOL", "ports_FF"]:
+        text = "\n".join(read_lines(f"{check_dir}/{label}_annotation.rpt", summary))
+        counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
+        if len(counts) != 2:
+            summary.fail(f"cannot read the parasitic annotation report of {label}")
+        elif any(int(count) for count, _ in counts):
+            summary.fail(f"{label}: {', '.join(' '.join(item) for item in counts)} drivers")
+    pg = facts(f"{check_dir}/pg.txt", summary)
+    flat_instances = None
+    for line in read_lines(f"{check_dir}/func_SS_EOL.txt", summary):
+        if " instances " in line:
+            flat_instances = int(line.split()[-1])
+    pg_instances = int(pg.get(("flat", "pg"), ["instances", "-1"])[1])
+    if flat_instances != pg_instances:
+        summary.fail(f"netlist with supply pins has {pg_instances} instances, the plain one {flat_instances}")
+    else:
+        summary.note(f"both netlists link with {flat_instances} instances")
+
+    # Flat read-back against the project's own timing reports
+    for label in FLAT_SESSIONS:
+        values = {}
+        for line in read_lines(f"{check_dir}/{label}.txt", summary):
+            words = line.split()
+            if len(words) == 4 and words[2] in ("worst_setup", "worst_hold"):
+                values[words[2]] = float(words[3])
+        report = f"{reports_dir}/{label}/summary.txt"
+        if not os.path.isfile(report):
+            summary.note(f"{label}: setup {values.get('worst_setup')} ps, hold {values.get('worst_hold')} ps; "
+                         f"not compared, no {report}")
+            continue
+        with open(report) as stream:
+            text = stream.read()
+        for side in ("setup", "hold"):
+            match = re.search(rf"^{side} worst (-?[0-9.]+),", text, re.M)
+            if match is None or f"worst_{side}" not in values:
+                summary.fail(f"{label}: cannot read {side} slack")
+                continue
+            difference = values[f"worst_{side}"] - float(match.group(1))
+            line = (f"{label}: {side} {values[f'worst_{side}']:.2f} ps in OpenSTA from the views, "
+                    f"{float(match.group(1)):.2f} ps in make reports")
+            if abs(difference) > REPORT_MATCH_PS:
+                summary.fail(line)
+            else:
+                summary.note(line)
+
+    # Timing model against flat timing, port by port
+    print()
+    print(f"{'corner':<7} {'port':<14} {'dir':<6} {'check':<6} {'model':>9} {'flat':>9} {'model-flat':>10}")
+    for corner in ("SS_EOL", "FF"):
+        model = port_slacks(f"{check_dir}/model_{corner}_ports.txt", summary)
+        block = port_slacks(f"{check_dir}/ports_{corner}_ports.txt", summary)
+        for port, (direction, setup, hold) in model.items():
+            if port not in block:
+                summary.fail(f"{port} missing from the flat port slacks at {corner}")
+                continue
+            for check, model_value, flat_value in (("setup", setup, block[port][1]), ("hold", hold, block[port][2])):
+                if "unconstrained" in (model_value, flat_value):
+                    summary.fail(f"{corner} {port} {check}: model {model_value}, flat {flat_value}")
+                    continue
+                difference = float(model_value) - float(flat_value)
+                print(f"{corner:<7} {port:<14} {direction:<6} {check:<6} {float(model_value):>9.2f} "
+                      f"{float(flat_value):>9.2f} {difference:>10.2f}")
+                if difference > MODEL_MARGIN_PS:
+                    summary.fail(f"{corner} {port} {check}: the model is {difference:.2f} ps optimistic")
+    print()
+    for corner in ("TT",):
+        model = port_slacks(f"{check_dir}/model_{corner}_ports.txt", summary)
+        summary.note(f"TT model read through the wrapper, {len(model)} ports timed; no flat TT session to compare")
+
+    if summary.failures:
+        print(f"check_views: FAIL, {len(summary.failures)} items")
+        return 1
+    print("check_views: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
