@@ -103,6 +103,19 @@ trunk_report:
 	grep -E '^(Total below M6|trunk_report: (PASS|FAIL [0-9.]+ um and|FAIL .*incomplete))' $(BUILD_DIR)/trunk_report.txt || true; \
 	echo "trunk_report: $(BUILD_DIR)/trunk_report.txt (exit status $$status)"; \
 	test $$status -le 1
+	@report=$(BUILD_DIR)/trunk_report.txt; \
+	worst=$$(grep -E '^ +[0-9]+ ' $$report | sort -k12 -gr | awk "NR == 1" | awk '{print $$2}'); \
+	{ echo "Excerpt of the clock trunk report of $(BUILD_DIR)/$(TRUNK_FROM).odb, written by" \
+		"'make trunk_report TRUNK_FROM=$(TRUNK_FROM)' (tests/trunk_report.py) at commit $$(git rev-parse --short HEAD)."; \
+		echo "The full listing is $$report."; echo; \
+		sed -n '/^Trunk nets are/,/^level/p' $$report; \
+		grep -E '^ +[0-6] ' $$report; echo; \
+		echo "Nets with the most wire below M6 beyond pin access:"; \
+		grep -E '^ +[0-9]+ ' $$report | sort -k12 -gr | sed -n 1,12p; echo; \
+		echo "Pieces of $$worst:"; \
+		awk -v net="$$worst" '$$2 == net {show = 1; next} /^ +[0-9]+ / {show = 0} show' $$report; echo; \
+		grep -E '^(Total below M6|FIGURE)' $$report; grep -E '^trunk_report: (PASS|FAIL [0-9.]+ um and)' $$report; \
+	} > $(BUILD_DIR)/trunk_report_excerpt.txt
 
 # Layout pictures
 # Cells by unit with the macros and the clock trunk, and the trunk alone with
