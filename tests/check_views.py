@@ -1,7 +1,8 @@
 """Summary of the view read-backs, run as: python3 tests/check_views.py VIEWS_DIR CHECK_DIR REPORTS_DIR
 
 Every item that can't be read fails. The model may be pessimistic against the
-flat timing, but not optimistic by more than MODEL_MARGIN_PS at any port."""
+flat timing, but not optimistic by more than MODEL_MARGIN_PS at any port,
+since an optimistic model hides violations at the top."""
 
 import os
 import re
@@ -99,47 +100,51 @@ def main():
                  f"obstructions {' '.join(lef.get(('lef', 'obstructions_by_layer'), []))}")
 
     # Netlists and parasitics in OpenSTA
+    flat = {}
+    for label in list(FLAT_SESSIONS) + ["ports_SS_EOL", "ports_FF", "pg"]:
+        for line in read_lines(f"{check_dir}/{label}.txt", summary):
+            words = line.split()
+            if len(words) == 4 and words[0] == "flat":
+                flat[(label, words[2])] = words[3]
     for label in list(FLAT_SESSIONS) + ["ports_SS_EOL", "ports_FF"]:
         text = "\n".join(read_lines(f"{check_dir}/{label}_annotation.rpt", summary))
         counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
-        if len(counts) != 2:
-            summary.fail(f"cannot read the parasitic annotation report of {label}")
-        elif any(int(count) for count, _ in counts):
-            summary.fail(f"{label}: {', '.join(' '.join(item) for item in counts)} drivers")
-    pg = facts(f"{check_dir}/pg.txt", summary)
-    flat_instances = None
-    for line in read_lines(f"{check_dir}/func_SS_EOL.txt", summary):
-        if " instances " in line:
-            flat_instances = int(line.split()[-1])
-    pg_instances = int(pg.get(("flat", "pg"), ["instances", "-1"])[1])
-    if flat_instances != pg_instances:
+        loaded = flat.get((label, "unannotated_loaded_drivers"))
+        if len(counts) != 2 or loaded is None:
+            summary.fail(f"cannot read the parasitic annotation of {label}")
+        elif int(loaded) or int(counts[1][0]):
+            summary.fail(f"{label}: {loaded} unannotated drivers with loads, {counts[1][0]} partially annotated")
+    summary.note(f"SPEF annotates every driver with a load; {counts[0][0] if counts else '?'} drivers without one "
+                 f"(unread inputs, the tree builder's dummy loads) carry none")
+    flat_instances = flat.get(("func_SS_EOL", "instances"))
+    pg_instances = flat.get(("pg", "instances"))
+    if flat_instances is None or flat_instances != pg_instances:
         summary.fail(f"netlist with supply pins has {pg_instances} instances, the plain one {flat_instances}")
     else:
-        summary.note(f"both netlists link with {flat_instances} instances")
+        summary.note(f"both netlists link with {flat_instances} instances, "
+                     f"{flat.get(('pg', 'supply_nets'))} supply nets in gemlik_ct_pg.v")
 
     # Flat read-back against the project's own timing reports
+    # The mode SDCs name the reference registers of the slow corner, so at FF
+    # the read-back may differ from make reports, but it must not be more
+    # optimistic.
     for label in FLAT_SESSIONS:
-        values = {}
-        for line in read_lines(f"{check_dir}/{label}.txt", summary):
-            words = line.split()
-            if len(words) == 4 and words[2] in ("worst_setup", "worst_hold"):
-                values[words[2]] = float(words[3])
         report = f"{reports_dir}/{label}/summary.txt"
         if not os.path.isfile(report):
-            summary.note(f"{label}: setup {values.get('worst_setup')} ps, hold {values.get('worst_hold')} ps; "
-                         f"not compared, no {report}")
+            summary.note(f"{label}: setup {flat.get((label, 'worst_setup'))} ps, hold {flat.get((label, 'worst_hold'))} "
+                         f"ps; not compared, no {report}")
             continue
         with open(report) as stream:
             text = stream.read()
         for side in ("setup", "hold"):
             match = re.search(rf"^{side} worst (-?[0-9.]+),", text, re.M)
-            if match is None or f"worst_{side}" not in values:
+            value = flat.get((label, f"worst_{side}"))
+            if match is None or value is None:
                 summary.fail(f"{label}: cannot read {side} slack")
                 continue
-            difference = values[f"worst_{side}"] - float(match.group(1))
-            line = (f"{label}: {side} {values[f'worst_{side}']:.2f} ps in OpenSTA from the views, "
-                    f"{float(match.group(1)):.2f} ps in make reports")
-            if abs(difference) > REPORT_MATCH_PS:
+            difference = float(value) - float(match.group(1))
+            line = f"{label}: {side} {float(value):.2f} ps in OpenSTA from the views, {float(match.group(1)):.2f} ps in make reports"
+            if difference > REPORT_MATCH_PS or (label.endswith("SS_EOL") and abs(difference) > REPORT_MATCH_PS):
                 summary.fail(line)
             else:
                 summary.note(line)

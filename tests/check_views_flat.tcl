@@ -56,11 +56,18 @@ foreach line [split [read $channel] "\n"] {
     continue
   }
   if {[string first / $name] < 0} {
-    set nets [get_nets -quiet -of_objects [get_ports $name]]
+    # A port's net carries the port's name
+    set nets [get_nets -quiet $name]
+    set others [llength [get_pins -quiet -of_objects $nets]]
   } else {
-    set nets [get_nets -quiet -of_objects [get_pins $name]]
+    # A pin without a net comes back as NULL
+    set nets [lsearch -all -inline -not -exact [get_nets -quiet -of_objects [get_pins $name]] NULL]
+    set others [expr {[llength [get_pins -quiet -of_objects $nets]] - 1}]
+    foreach net $nets {
+      incr others [llength [get_ports -quiet [get_full_name $net]]]
+    }
   }
-  if {[llength $nets] > 0 && [llength [get_pins -quiet -of_objects $nets]] + [llength [get_ports -quiet -of_objects $nets]] > 1} {
+  if {[llength $nets] > 0 && $others > 0} {
     incr unannotated
   }
 }
