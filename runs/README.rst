@@ -78,3 +78,13 @@ whose scripts and RTL the run used.
      - 0 (sign-off deck, sampled)
      - 22,351
      - ``full_pass.rst``
+   * - hand-off views, reports and trunk of the first full pass
+     - the commit that adds this record, on the layout of 095e9de
+     - views, read-back
+     - +111.8 (``make reports``)
+     - 0
+     - -1.46 at FF (``make reports``)
+     - 
+     - 
+     - 
+     - ``views.rst``

@@ -6,6 +6,7 @@ since an optimistic model hides violations at the top."""
 
 import os
 import re
+import subprocess
 import sys
 
 MODEL_MARGIN_PS = 5.0
@@ -70,6 +71,11 @@ def port_slacks(path, summary):
 def main():
     views_dir, check_dir, reports_dir = sys.argv[1:4]
     summary = Summary()
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    print(f"Read-back of the views in {views_dir}, written by 'make check_views' (tests/check_views.py) "
+          f"at commit {commit or 'unknown'}.")
+    for line in read_lines(f"{views_dir}/manifest.txt", summary)[:1]:
+        print(f"Views: {line.lstrip('# ')}")
 
     # GDS against the LEF outline
     gds = facts(f"{check_dir}/gds.txt", summary)
