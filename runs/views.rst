@@ -16,7 +16,9 @@ Views
 -----
 
 Every file is in ``build/gemlik_ct/views``, listed with its source database,
-the commit and its md5 in ``manifest.txt``.
+the commit and its md5 in ``manifest.txt`` (a copy is in
+``runs/reports/views_manifest.txt``). Writing them took 3 min 56 s on three
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +169,7 @@ the block's own derates of 5%. Slack in ps, at ``SS_EOL``:
 
 At ``FF`` the model is 2 to 22 ps optimistic in setup and input hold, and 10
 to 147 ps in output hold (147 ps at ``in0_ready``). The full table for 14 ports at both
-corners is in ``build/gemlik_ct/checks/views/summary.txt``.
+corners is in ``runs/reports/check_views_summary.txt``.
 
 Two causes account for it. First, the model carries no on-chip variation
 derate. A scratch run of the flat side without derates came within 3.2 ps of
