@@ -88,3 +88,13 @@ whose scripts and RTL the run used.
      - not routed
      - 
      - ``resets.rst``
+   * - hand-off views, reports and trunk of the first full pass
+     - the commit that adds this record, on the layout of 095e9de
+     - views, read-back
+     - +111.8 (``make reports``)
+     - 0
+     - -1.46 at FF (``make reports``)
+     - 
+     - 
+     - 
+     - ``views.rst``
