@@ -94,6 +94,9 @@ SIGNOFF_ARGS ?=
 signoff: finish views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k reports || status=1; \
+	$(MAKE) --no-print-directory -k check_views || status=1; \
+	$(MAKE) --no-print-directory buffer_report || status=1; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory -k check_cases || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
