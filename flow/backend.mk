@@ -57,3 +57,54 @@ eco: finish
 views: $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
 	$(call stage,views,$(BUILD_DIR),$(VIEWS_INPUTS),$(THREADS) $(VIEWS_FROM),$(VIEWS_OUTPUTS),\
 		GCT_VIEWS_FROM=$(VIEWS_FROM) $(BACKEND_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.log)
+
+# Power from the workload
+# The bench's workload run, built with tracing, dumps the RTL over its
+# measured window. activity_saif.py puts the register and port toggles onto
+# the netlist's register pins, and OpenSTA propagates them through the logic.
+# Each corner is a session of its own. The drop is then solved with the same
+# activity by the project's own IR check.
+POWER_FROM ?= 6_final
+VERILATOR ?= verilator
+POWER_CORNERS ?= TT SS_EOL
+POWER_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+POWER_DIR = $(BUILD_DIR)/power
+ACTIVITY_DIR = $(BUILD_DIR)/activity
+ACTIVITY_SAIF = $(ACTIVITY_DIR)/workload.saif
+ACTIVITY_SCOPE = gemlik_ct_tb/dut
+ACTIVITY_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+    print(" ".join(d["files"] + d["bench"]["files"]))')
+ACTIVITY_INPUTS = $(ACTIVITY_SOURCES) tests/scan_shift/clock_gates.v sim/fakeram_256x128.sv \
+    tests/cases/keys.hex flow/activity_saif.py $(BUILD_DIR)/$(POWER_FROM).v
+ACTIVITY_VERILATOR = $(VERILATOR) --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --build-jobs $(THREADS) \
+    --Mdir $(ACTIVITY_DIR)/obj --top-module gemlik_ct_tb -o bench
+
+.PHONY: activity power $(foreach corner,$(POWER_CORNERS),power_$(corner)) power_ir_drop
+
+# The VCD covers the window and the run's tail, and is removed once read
+activity:
+	$(call stage,activity,$(ACTIVITY_DIR),$(ACTIVITY_INPUTS),$(POWER_FROM),$(ACTIVITY_SAIF),\
+		$(ACTIVITY_VERILATOR) tests/scan_shift/clock_gates.v sim/fakeram_256x128.sv $(ACTIVITY_SOURCES) \
+			> $(ACTIVITY_DIR)/build.log 2>&1 && \
+		$(ACTIVITY_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1.12 \
+			+activity=$(ACTIVITY_DIR)/workload.vcd 2>&1 | tee $(ACTIVITY_DIR)/bench.log && \
+		grep -q '^BENCH PASS' $(ACTIVITY_DIR)/bench.log && \
+		$(PYTHON) flow/activity_saif.py --vcd $(ACTIVITY_DIR)/workload.vcd --bench-log $(ACTIVITY_DIR)/bench.log \
+			--netlist $(BUILD_DIR)/$(POWER_FROM).v --out $(ACTIVITY_SAIF) 2>&1 | tee $(ACTIVITY_DIR)/saif.log && \
+		rm -f $(ACTIVITY_DIR)/workload.vcd)
+
+power: $(foreach corner,$(POWER_CORNERS),power_$(corner)) power_ir_drop
+
+# Sign-off's extraction of the corner when there is one, else the flow's SPEF
+$(foreach corner,$(POWER_CORNERS),power_$(corner)): power_%: activity
+	@mkdir -p $(POWER_DIR)
+	spef=$(POWER_SPEF_DIR)/$*.spef; [ -f $$spef ] || spef=$(BUILD_DIR)/$(POWER_FROM).spef; \
+	GCT_POWER_CORNER=$* GCT_POWER_ODB=$(BUILD_DIR)/$(POWER_FROM).odb GCT_POWER_SPEF=$$spef \
+	GCT_POWER_ACTIVITY=$(ACTIVITY_SAIF) GCT_POWER_SCOPE=$(ACTIVITY_SCOPE) GCT_POWER_DIR=$(POWER_DIR) \
+		$(BACKEND_RUN) flow/power.tcl 2>&1 | tee $(POWER_DIR)/power_$*.log
+
+power_ir_drop: activity
+	spef=$(POWER_SPEF_DIR)/SS_EOL.spef; [ -f $$spef ] || spef=$(BUILD_DIR)/$(POWER_FROM).spef; \
+	$(MAKE) --no-print-directory check_ir_drop CHECK_ODB=$(BUILD_DIR)/$(POWER_FROM).odb CHECK_SPEF=$$spef \
+		CHECK_ACTIVITY=$(ACTIVITY_SAIF) CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_DIR=$(POWER_DIR)

@@ -53,7 +53,14 @@ if {[info exists ::env(GCT_ACTIVITY)] && $::env(GCT_ACTIVITY) ne ""} {
   } else {
     read_vcd {*}$scope_option $activity
   }
-  set activity_source "workload $activity"
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp -line {^(saif|vcd)\s+([0-9]+)} $annotation -> - annotated] || $annotated == 0} {
+    puts $annotation
+    utl::error CHK 36 "no pin took its activity from $activity"
+  }
+  set activity_source "workload $activity on $annotated pins"
 } else {
   set_power_activity -input -activity 0.1
   set activity_source "default, 0.1 at the inputs"
