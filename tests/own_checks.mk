@@ -107,3 +107,4 @@ case_ir_drop:
 	GCT_ODB=$(CHECK_ODB) GCT_CASE_ODB=$(CASE_DIR)/ir_thin_grid.odb $(CHECK_OPENROAD) tests/cases/ir_thin_grid.tcl
 	$(call expect_failure,ir_drop,GCT_ODB=$(CASE_DIR)/ir_thin_grid.odb GCT_CHECK_DIR=$(CASE_DIR)/ir_drop \
 		$(CHECK_OPENROAD) tests/ir_drop.tcl,ir_drop: FAIL V(DD|SS) drops)
+	$(PYTHON) tests/cases/ir_worst_in_band.py $(CASE_DIR)/ir_thin_grid.band $(CASE_DIR)/ir_drop

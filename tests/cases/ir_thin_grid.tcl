@@ -98,4 +98,8 @@ if {$removed == 0} {
   utl::error CHK 72 "no rail stacks in the band to remove"
 }
 write_db $::env(GCT_CASE_ODB)
+set file [open [file rootname $::env(GCT_CASE_ODB)].band w]
+puts $file [format "%.3f %.3f %.3f %.3f" [expr {double($band_x0) / $dbu}] [expr {double($band_x1) / $dbu}] \
+  [expr {double($band_y0) / $dbu}] [expr {double($band_y1) / $dbu}]]
+close $file
 utl::info CHK 71 "$removed rail vias removed on $rails_thinned rail segments, $rails_kept short segments kept, into $::env(GCT_CASE_ODB)"
