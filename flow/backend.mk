@@ -59,8 +59,8 @@ views: $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
 		GCT_VIEWS_FROM=$(VIEWS_FROM) $(BACKEND_RUN) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.log)
 
 # Power from the workload
-# The bench's workload run, built with tracing, dumps the RTL over its
-# measured window. activity_saif.py puts the register and port toggles onto
+# The bench's workload run, built with tracing and a dump module bound in,
+# dumps the RTL over its measured window. activity_saif.py puts the register and port toggles onto
 # the netlist's register pins, and OpenSTA propagates them through the logic.
 # Each corner is a session of its own. The drop is then solved with the same
 # activity by the project's own IR check.
@@ -74,7 +74,7 @@ ACTIVITY_SAIF = $(ACTIVITY_DIR)/workload.saif
 ACTIVITY_SCOPE = gemlik_ct_tb/dut
 ACTIVITY_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
     print(" ".join(d["files"] + d["bench"]["files"]))')
-ACTIVITY_INPUTS = $(ACTIVITY_SOURCES) tests/scan_shift/clock_gates.v sim/fakeram_256x128.sv \
+ACTIVITY_INPUTS = $(ACTIVITY_SOURCES) tests/scan_shift/clock_gates.v sim/fakeram_256x128.sv sim/gct_activity_dump.sv \
     tests/cases/keys.hex flow/activity_saif.py $(BUILD_DIR)/$(POWER_FROM).v
 ACTIVITY_VERILATOR = $(VERILATOR) --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --build-jobs $(THREADS) \
@@ -85,7 +85,7 @@ ACTIVITY_VERILATOR = $(VERILATOR) --binary --timing --trace --timescale 1ns/1ps 
 # The VCD covers the window and the run's tail, and is removed once read
 activity:
 	$(call stage,activity,$(ACTIVITY_DIR),$(ACTIVITY_INPUTS),$(POWER_FROM),$(ACTIVITY_SAIF),\
-		$(ACTIVITY_VERILATOR) tests/scan_shift/clock_gates.v sim/fakeram_256x128.sv $(ACTIVITY_SOURCES) \
+		$(ACTIVITY_VERILATOR) tests/scan_shift/clock_gates.v sim/fakeram_256x128.sv $(ACTIVITY_SOURCES) sim/gct_activity_dump.sv \
 			> $(ACTIVITY_DIR)/build.log 2>&1 && \
 		$(ACTIVITY_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1.12 \
 			+activity=$(ACTIVITY_DIR)/workload.vcd 2>&1 | tee $(ACTIVITY_DIR)/bench.log && \

@@ -1705,27 +1705,6 @@ module gemlik_ct_tb;
       if (mark_count[i] != 0 && accepted_total == mark_count[i] && mark_cycle[i] == 0) mark_cycle[i] = last_accept_cycle;
   end
 
-  // Activity over the measured window, only with +activity=FILE. The simulator
-  // dumps from here to the end of the run, so the window's end is printed for
-  // the reader to stop at.
-  string activity_file = "";
-  logic activity_open = 1'b0;
-  logic activity_closed = 1'b0;
-  initial void'($value$plusargs("activity=%s", activity_file));
-
-  always @(posedge clk) begin
-    if (activity_file != "" && mark_count[0] != 0 && accepted_total == mark_count[0] && !activity_open) begin
-      activity_open = 1'b1;
-      $dumpfile(activity_file);
-      $dumpvars(0, dut);
-      $display("[workload] activity window opens at %0.3f ns, cycle %0d", $realtime, cycle);
-    end
-    if (activity_open && mark_count[1] != 0 && accepted_total == mark_count[1] && !activity_closed) begin
-      activity_closed = 1'b1;
-      $display("[workload] activity window closes at %0.3f ns, cycle %0d", $realtime, cycle);
-    end
-  end
-
   logic workload_polling = 1'b0;
   int status_polls = 0;
   int status_chain_seen = 0;
