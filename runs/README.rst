@@ -78,3 +78,13 @@ whose scripts and RTL the run used.
      - 0 (sign-off deck, sampled)
      - 22,351
      - ``full_pass.rst``
+   * - workload power and IR drop
+     - layout of 095e9de, scripts of the commit that adds this record
+     - power and IR analysis only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power.rst``
