@@ -194,7 +194,8 @@ their stacks on both sides of the band, so the grid stays connected, and
 the short rail segments beside the macro halos that lie wholly inside the
 band keep theirs. The case passes only when the check fails on the drop and
 each rail's worst node lies inside the band. On the first full pass, with
-the check's default activity:
+the check's default activity (``make check_ir_drop`` on the unchanged layout
+was rerun with this script and read the same 1.50% and 1.60%):
 
 ::
 
