@@ -98,3 +98,13 @@ whose scripts and RTL the run used.
      - 
      - 
      - ``views.rst``
+   * - workload power and IR drop
+     - layout of 095e9de, scripts of the commit that adds this record
+     - power and IR analysis only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power.rst``
