@@ -95,6 +95,7 @@ signoff: finish views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
+	$(MAKE) --no-print-directory -k power || status=1; \
 	$(MAKE) --no-print-directory -k check_views || status=1; \
 	$(MAKE) --no-print-directory buffer_report || status=1; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
