@@ -149,6 +149,7 @@ def near(box, other, distance):
 
 
 def compare_windows(markers, folder, distance, out):
+    """Returns the window extents and the markers inside them."""
     windows = read_windows(folder)
     if not windows:
         raise ReportError(f"{folder}: no window layouts")
@@ -170,6 +171,7 @@ def compare_windows(markers, folder, distance, out):
     out("  window centres by 10 um column (x): " + " ".join(f"{10 * key}:{value}" for key, value in sorted(columns.items())))
     out("  window centres by 10 um row (y): " + " ".join(f"{10 * key}:{value}" for key, value in sorted(rows.items())))
     inside = collections.Counter()
+    covered = set()
     flagged = collections.Counter()
     deck_rules = collections.Counter()
     for marker in markers:
@@ -178,6 +180,7 @@ def compare_windows(markers, folder, distance, out):
             continue
         key = (marker["rule"], marker["layer"])
         inside[key] += 1
+        covered.add(id(marker))
         hits = [entry[0] for entry in deck
                 if marker["layer"] in entry[0].split(".") and near(marker["box"], entry[1:], distance)]
         if hits:
@@ -189,6 +192,7 @@ def compare_windows(markers, folder, distance, out):
         out(f"    {key[0]:<24} {key[1]:<4} {inside[key]:4d} inside  {flagged[key]:4d} with a deck marker")
     for rule, count in sorted(deck_rules.items()):
         out(f"    deck rule {rule} beside {count} router markers")
+    return {(round(box.left, 1), round(box.bottom, 1)) for _, box in windows}, covered
 
 
 def main():
@@ -198,7 +202,7 @@ def main():
     parser.add_argument("--gcell", type=float, default=0.57, help="GCell step in um")
     parser.add_argument("--tile-gcells", type=int, default=7, help="GCells along a checker tile")
     parser.add_argument("--offset", type=float, help="um from the origin to the first lattice line; found by a scan if not given")
-    parser.add_argument("--tolerance", type=float, default=0.1, help="um from a lattice line")
+    parser.add_argument("--tolerance", type=float, default=0.05, help="um from a lattice line")
     parser.add_argument("--gds", help="GDS of the same layout, for the geometry tests")
     parser.add_argument("--signoff", action="append", default=[], help="sign-off drc folder")
     parser.add_argument("--compare", action="append", default=[], help="report of the same checker with other tiles")
@@ -281,8 +285,13 @@ def main():
             suspects[id(marker)] = marker
 
     # Sign-off windows
-    for folder in arguments.signoff:
-        compare_windows(markers, folder, arguments.near, out)
+    draws = [compare_windows(markers, folder, arguments.near, out) for folder in arguments.signoff]
+    if len(draws) > 1:
+        windows = set.union(*(draw[0] for draw in draws))
+        shared = set.intersection(*(draw[0] for draw in draws))
+        covered = set.union(*(draw[1] for draw in draws))
+        out(f"\nAll {len(draws)} draws: {len(windows)} distinct windows ({len(shared)} in every draw), "
+            f"{len(covered)} of {len(markers)} router markers inside one")
 
     out(f"\nMarkers not explained by the tiling: {len(suspects)} of {len(markers)}")
     for marker in suspects.values():
