@@ -63,6 +63,10 @@ def lattice_distance(marker, pitch, offset):
     return along_y[0], "y", along_y[1]
 
 
+def marker_key(marker):
+    return marker["rule"], marker["layer"], marker["box"], tuple(marker["sources"])
+
+
 def on_lattice(markers, pitch, offset, tolerance):
     return sum(1 for marker in markers if lattice_distance(marker, pitch, offset)[0] <= tolerance)
 
@@ -89,6 +93,16 @@ class Layout:
         probe = db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow).to_itype(self.layout.dbu)
         shapes = db.RecursiveShapeIterator(self.layout, self.top, self.indexes[layer], probe, True)
         return db.Region(shapes).merged(), probe
+
+    def is_patch(self, marker):
+        """True when the marker is exactly a rectangle of the top cell, which
+        is how the router's patches reach the GDS."""
+        db = self.db
+        wanted = db.DBox(*marker["box"]).to_itype(self.layout.dbu)
+        for shape in self.top.shapes(self.indexes[marker["layer"]]).each_overlapping(wanted):
+            if shape.is_box() and shape.box == wanted:
+                return True
+        return False
 
     def extent(self, marker):
         """Width across and length along the layer's direction of the drawn
@@ -206,6 +220,7 @@ def main():
     parser.add_argument("--gds", help="GDS of the same layout, for the geometry tests")
     parser.add_argument("--signoff", action="append", default=[], help="sign-off drc folder")
     parser.add_argument("--compare", action="append", default=[], help="report of the same checker with other tiles")
+    parser.add_argument("--before", action="append", default=[], help="report of the same checker on the database before fill")
     parser.add_argument("--near", type=float, default=0.05, help="um between a router and a deck marker")
     parser.add_argument("--list", type=int, default=0, help="list this many markers of each class")
     arguments = parser.parse_args()
@@ -254,9 +269,11 @@ def main():
     if arguments.gds:
         layout = Layout(arguments.gds)
         extents = collections.defaultdict(list)
+        patches = collections.Counter()
         for marker in markers:
             if marker["rule"] != "Min Width":
                 continue
+            patches[marker["layer"]] += layout.is_patch(marker)
             extent = layout.extent(marker)
             extents[marker["layer"]].append(extent)
             if extent is None or min(extent) < MIN_WIDTH[marker["layer"]] - 1e-6:
@@ -265,8 +282,8 @@ def main():
         for layer, sizes in sorted(extents.items()):
             drawn = [size for size in sizes if size is not None]
             narrow = sum(1 for size in drawn if min(size) < MIN_WIDTH[layer] - 1e-6)
-            out(f"  {layer}: {len(sizes)} markers, {len(sizes) - len(drawn)} without metal, {narrow} below the "
-                f"{MIN_WIDTH[layer]} um minimum width")
+            out(f"  {layer}: {len(sizes)} markers, {patches[layer]} exactly a router patch, {len(sizes) - len(drawn)} without metal, "
+                f"{narrow} below the {MIN_WIDTH[layer]} um minimum width")
             if drawn:
                 out(f"    across {min(size[0] for size in drawn):.3f} to {max(size[0] for size in drawn):.3f} um, "
                     f"along {min(size[1] for size in drawn):.3f} to {max(size[1] for size in drawn):.3f} um")
@@ -283,6 +300,13 @@ def main():
         for marker in again:
             out(f"  again: {marker['rule']} {marker['layer']} {marker['box']}")
             suspects[id(marker)] = marker
+
+    # Before fill
+    if arguments.before:
+        earlier = {marker_key(marker) for path in arguments.before for marker in read_markers(path)}
+        ours = {marker_key(marker) for marker in markers}
+        out(f"\nBefore fill ({' '.join(arguments.before)}): {len(earlier)} markers, {len(ours & earlier)} identical to ours, "
+            f"{len(ours - earlier)} only after fill, {len(earlier - ours)} only before")
 
     # Sign-off windows
     draws = [compare_windows(markers, folder, arguments.near, out) for folder in arguments.signoff]
