@@ -78,3 +78,13 @@ whose scripts and RTL the run used.
      - 0 (sign-off deck, sampled)
      - 22,351
      - ``full_pass.rst``
+   * - router checker markers and sign-off DRC draws
+     - 095e9de (layout of the first full pass)
+     - sign-off ``drc`` only
+     - 
+     - 
+     - 
+     - 
+     - 515 checker markers, all made by its tiling, and 0 judged markers from the sign-off deck in three draws of 87 windows
+     - 
+     - ``drc.rst``
