@@ -75,3 +75,13 @@ if {!$scan_free} {
     # An asynchronous assertion has no removal relation to either clock
     set_false_path -hold -from [get_ports {rst_n presetn}]
 }
+
+# Scan controls in the flow's view
+# Neither mode times scan_en and test_mode against the 1,120 ps clock: func
+# holds them at 0 and shift runs at 10 ns with 4,000 ps for the port. The
+# flow gives them the whole cycle, which is still stricter than shift, so that
+# repair does not chase their tree and the reset bypass for a 448 ps budget
+# that no mode has.
+if {$scan_free} {
+    set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+}

@@ -310,11 +310,12 @@ the single view, which covers every sign-off check as follows.
      - same netlist
      - same netlist. Case analysis only removes arcs, so the flow sees more.
 
-The only place where the single view costs anything is the scan enable: the
-flow times ``scan_en`` and ``test_mode`` against the 1,120 ps clock with a
-448 ps input budget, which neither mode uses. The ECO round gives them the
-whole cycle (input delay 0), which is still stricter than ``shift`` at
-10 ns.
+The scan controls need one adjustment. With the ``func`` budgets the flow
+would time ``scan_en`` and ``test_mode`` against the 1,120 ps clock with a
+448 ps input budget, which neither mode uses, and repair chased their trees
+for it (33.7 ps of setup on a trial at global route). The flow's view
+therefore gives them the whole cycle (input delay 0), which is still
+stricter than ``shift`` at 10 ns.
 
 Size
 ----

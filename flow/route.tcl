@@ -101,8 +101,9 @@ report_checks -scenes FF -path_delay min -group_path_count 400 -endpoint_path_co
 
 # Slew after hold repair
 # Setup and hold repair resize and move cells after the slew repair above,
-# so slew is repaired once more before detailed routing.
+# so slew is repaired once more before detailed routing, and setup after it.
 repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair.rpt
