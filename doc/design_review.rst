@@ -176,3 +176,13 @@ Faults and weaknesses found by the project
      - minor
      - The interface requires both clocks to run during either reset.
      - ``reset_apb``, ``reset_core`` (clocks running)
+   * - P5
+     - A refused APB access (unmapped address, core not ready, or any
+       access in the first cycles after a reset) returned the data of the
+       last completed read on ``prdata``, where the interface (Registers)
+       requires 0 with ``pslverr``.
+     - serious
+     - The bridge loads 0 into its read register on a refused access. The
+       outline stays, at 52.01% starting utilization (Floorplan).
+     - ``reset_apb`` with its reset-edge checks (19 errors before the fix),
+       and every refused access of the other runs
