@@ -374,3 +374,129 @@ straps are 0.48 um wide at a pair pitch of 1.04 um. The M5 straps take about
 has its own VDD and VSS straps so that its short row segments reach the
 grid.
 
+
+Clocking
+--------
+
+The ``clk`` tree must reach every register and macro clock pin within 350 ps
+of the port at ``SS_EOL``, with at most 80 ps of skew and at most 45 ps of
+transition at any tree pin. The port is at the southwest corner and the
+farthest registers are at the northeast and northwest corners of the logic,
+about 380 um of wire away.
+
+The stage delays below were read from the first full pass at ``SS_EOL``
+(sign-off's parasitics, late rising edge) on its latest path, which ends at
+``u_table.bg_word0[122]_reg``. Each delay is the cell and the wire to the next
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - load
+     - delay (ps)
+   * - port to the root
+     - 
+     - 
+     - 5.0
+   * - root, rise up channel 0
+     - BUFx16f
+     - 84 um, one buffer
+     - 30.9
+   * - feed, spine
+     - BUFx16f
+     - 58 um, one buffer
+     - 31.7
+   * - spine repeater
+     - BUFx24
+     - 36 um, three buffers
+     - 39.9
+   * - column driver
+     - BUFx16f
+     - one buffer
+     - 24.2
+   * - rib driver
+     - BUFx16f
+     - four taps
+     - 25.4
+   * - tap
+     - BUFx24
+     - three gate cells
+     - 34.5
+   * - clock gate
+     - ICGx4
+     - one buffer, 15 fF
+     - 39.1
+   * - tree root, repeater, copy
+     - BUFx24
+     - one to two buffers
+     - 44.3, 37.8, 27.6
+   * - leaf buffer
+     - BUFx8
+     - 20 registers
+     - 34.9
+   * - total
+     - 
+     - 
+     - 375.4
+
+A stage that drives a loaded wire takes 30 to 40 ps, and one that drives a
+single cell beside it about 24 ps, so we count 33 ps a stage. The global-route
+estimate read the same insertion as the extracted layout within 1 ps on that
+pass, but the routing stage's repairs and legalization added about 13 ps. We
+keep 30 ps of margin for them, so the tree may take 320 ps at global route.
+That allows (320 - 5) / 33 = 9.5, or nine stages from the port to the farthest
+register, counting its leaf driver. The first pass used eleven, four of them
+below the clock gate.
+
+The tree is therefore built with one leaf driver above each register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - fanout
+   * - root, feed, spine repeater
+     - BUFx16f, BUFx16f, BUFx24
+     - one, one, three
+   * - column driver (one chain stage more to channels 0 and 4)
+     - BUFx24
+     - rib drivers of one channel
+   * - rib driver
+     - BUFx24
+     - up to four taps
+   * - tap
+     - BUFx16f
+     - up to eight leaf drivers
+   * - leaf driver: clock gate or free buffer
+     - ICGx5 or BUFx12f
+     - up to 12 or 16 registers
+
+The farthest register is then eight stages from the port, about 265 ps by the
+table. Each clock gate is cloned so that every copy drives up to 12 of its
+registers directly. A clone keeps the gate's enable and test enable nets and
+is named after it (``u_table.u_bg_gate.u_icg_clone_3``). Free registers hang
+on free buffers of the same level. Every net from the port to the leaf
+drivers' inputs carries the trunk rule and is routed on M6 and M7. Only the
+leaf nets, from a leaf driver to its registers, use the signal layers.
+
+The rib and tap levels are not merged. A tap must sit among its leaf drivers
+to keep its net short, and a rib driver that fed 30 leaf drivers directly
+would carry about 100 fF, far over what a BUFx24 drives within the
+transition limit.
+
+The transition target is 38 ps at global route. On the first pass the
+worst clock pin read 45.8 ps at global route and 50.3 ps extracted (about
+10% more), and 38 ps plus 10% stays under 45 ps with some room. The fanouts
+above are set from the Liberty tables at ``SS_EOL`` to meet it. An ICGx5 with
+12 registers and its wire drives about 11 fF (32 ps), a BUFx12f with 16
+registers about 15 fF (25 ps), and a tap with eight ICGx5 inputs and its wire
+about 26 fF (28 ps at the driver).
+
+Each SRAM clock pin gets a BUFx12f of its own beside the pin, fed from the
+first south rib of its channel, one level above the registers' taps. The
+macros are then clocked about one stage ahead of the registers around them,
+which pays part of the 50 ps hold time of their inputs, and stay inside the
+80 ps skew. ``pclk`` has no trunk and gets a plain tree from its port.
