@@ -1,4 +1,4 @@
-# Clock tree: own trunk, leaf level by the tree builder, then timing repair
+# Clock tree: own trunk down to cloned clock gates, then timing repair
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -107,8 +107,8 @@ proc make_buffer {name master x y input_net} {
 }
 
 # SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the registers, so they are hung on the register tree afterwards.
+# They come off the clk net first and get buffers of their own on the
+# trunk once the ribs are placed.
 set macro_clock_pins {}
 foreach macro $band {
   set pin [$macro findITerm clk]
@@ -119,25 +119,18 @@ foreach macro $band {
   lappend macro_clock_pins $pin
 }
 
-# Clock gates
-# The synthesized ICGx1 gives about 60 ps of output slew at SS_EOL with any
-# tree below it, so every gate is sized up. The clock script is the only
-# place where gates change.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-  }
-}
-
-# Gate level
-# Every clk register hangs below one cell of the gate level: its clock gate,
-# or for the free registers a free buffer that stands in for one. Free
-# registers are split by halving along the longer side until a group is no
-# bigger than a typical gated branch, so that the branches get trees of
-# about the same depth.
-set free_master BUFx8_ASAP7_75t_SL
-set group_limit 160
+# Leaf drivers
+# Every clk register hangs directly on a leaf driver: a clock gate, or for
+# the free registers a free buffer. A gate with more registers than
+# gate_registers is cloned, and each clone takes a compact group of them
+# with the gate's own enable and test enable nets. The sizes come from the
+# SS_EOL tables at the 38 ps target: an ICGx5 with 12 registers and its wire
+# gives about 32 ps, a BUFx12f with 16 about 25 ps.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set gate_registers 12
+set free_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set free_registers 16
+set leaf_span 30.0
 
 proc tap_index {x} {
   global pair_bounds
@@ -164,8 +157,10 @@ proc center_of {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc split_group {members limit} {
-  if {[llength $members] <= $limit} {
+# Members are {object x y}. The split cuts along the longer side into
+# count parts of nearly equal size.
+proc split_parts {members count} {
+  if {$count <= 1 || [llength $members] <= 1} {
     return [list $members]
   }
   set xs [lmap member $members {lindex $member 1}]
@@ -173,63 +168,134 @@ proc split_group {members limit} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_group [lrange $sorted $half end] $limit]]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first / $count))}]
+  return [concat [split_parts [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_parts [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-set gates_by_region [dict create]
-set free_by_region [dict create]
-foreach iterm [$clk_net getITerms] {
-  set inst [$iterm getInst]
-  lassign [center_of $inst] x y
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict lappend gates_by_region [region_of $x $y] [list $iterm $x $y]
-  } else {
-    dict lappend free_by_region [region_of $x $y] [list $iterm $x $y]
+# A group also splits while its bounding box is wider and taller than span
+# in sum, to keep a leaf net short.
+proc split_group {members limit {span 0}} {
+  set count [expr {([llength $members] + $limit - 1) / $limit}]
+  if {$count <= 1} {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 0 || $size <= $span || [llength $members] < 2} {
+      return [list $members]
+    }
+    set count 2
+  }
+  set groups {}
+  foreach part [split_parts $members $count] {
+    lappend groups {*}[split_group $part $limit $span]
+  }
+  return $groups
+}
+
+proc centroid {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1] / [llength $members]}]
+    set y [expr {$y + [lindex $member 2] / [llength $members]}]
+  }
+  return [list $x $y]
+}
+
+proc move_loads {members net} {
+  foreach member $members {
+    [lindex $member 0] disconnect
+    [lindex $member 0] connect $net
   }
 }
 
-set free_nets {}
-dict for {region members} $free_by_region {
-  set index 0
-  foreach group [split_group $members $group_limit] {
-    set name clk_free_${region}_$index
-    set inst [odb::dbInst_create $block [$db findMaster $free_master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    set x 0.0
-    set y 0.0
-    foreach member $group {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-      set x [expr {$x + [lindex $member 1] / [llength $group]}]
-      set y [expr {$y + [lindex $member 2] / [llength $group]}]
+set gates {}
+set free {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend free [list $iterm {*}[center_of $inst]]
+  }
+}
+
+set leaves_by_region [dict create]
+set clone_count 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    place_at $inst $x $y
-    dict lappend gates_by_region $region [list [$inst findITerm A] $x $y]
-    lappend free_nets $net
+    if {![[[$iterm getInst] getMaster] isSequential] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 86 "[$gated getName] drives [[$iterm getInst] getName], which is not a register"
+    }
+    lappend registers [list $iterm {*}[center_of [$iterm getInst]]]
+  }
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] disconnect
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set groups [split_group $registers $gate_registers $leaf_span]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set leaf $gate
+    } else {
+      set leaf [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
+      set net [odb::dbNet_create $block [$gate getName]_clone_${index}_gclk]
+      $net setSigType CLOCK
+      [$leaf findITerm ENA] connect $enable
+      [$leaf findITerm SE] connect $test_enable
+      [$leaf findITerm GCLK] connect $net
+      move_loads $group $net
+      incr clone_count
+    }
+    lassign [centroid $group] x y
+    place_at $leaf $x $y
+    dict lappend leaves_by_region [region_of $x $y] [list [$leaf findITerm CLK] $x $y]
     incr index
   }
 }
 
+set free_by_region [dict create]
+foreach member $free {
+  dict lappend free_by_region [region_of [lindex $member 1] [lindex $member 2]] $member
+}
+set free_count 0
+dict for {region members} $free_by_region {
+  foreach group [split_group $members $free_registers $leaf_span] {
+    set name clk_free_${region}_$free_count
+    set inst [odb::dbInst_create $block $free_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    move_loads $group $net
+    lassign [centroid $group] x y
+    place_at $inst $x $y
+    dict lappend leaves_by_region $region [list [$inst findITerm A] $x $y]
+    incr free_count
+  }
+}
+utl::info FLW 87 "leaf drivers: [llength $gates] clock gates with $clone_count clones, $free_count free buffers"
+
 # Trunk
 # The root buffer stands at the port in channel 0 and drives an M7 rise up
 # the channel to the feed buffer at the band top, which sends the clock east
-# on M6 to the middle channel. From there three chains run along the band
-# top: the middle column's own driver, and a west and an east chain with a
-# driver over each channel. Over every channel a rib driver sends the clock
-# up an M7 rib into the logic and another down one into the channel, and the
-# taps stand on the ribs, each at the mean height of the gate cells that it
-# drives, at most gates_per_tap of them. No unbuffered span is longer than
+# on M6 towards the middle channel. No unbuffered span is longer than
 # span_limit, which keeps a single-width M6 or M7 span with its loads inside
 # the clock slew limit at SS_EOL: the rise up channel 0 (84 um, one load)
-# then needs no repeater, and the spine to the middle (94 um, three loads)
-# one. A 48 um limit added a repeater to the rise and 23 ps to every path.
+# then needs no repeater, and the spine to the middle (94 um) one. A 48 um
+# limit added a repeater to the rise and 23 ps to every path. The loaded
+# stages from the spine repeater down are BUFx24, which the slew repair of
+# the earlier passes chose for most of them.
 set trunk_master BUFx16f_ASAP7_75t_SL
-set gates_per_tap 6
+set chain_master BUFx24_ASAP7_75t_SL
 set span_limit 90.0
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set trunk_y [expr {$band_top + 1.5 * $row_height}]
@@ -238,13 +304,13 @@ set middle_x [lindex $channel_centers $middle]
 
 # Repeaters evenly along a straight span, returning the net at its far end
 proc make_span {name input_net x0 y0 x1 y1} {
-  global span_limit trunk_master
+  global span_limit chain_master
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {int(ceil($length / $span_limit)) - 1}]
   set net $input_net
   for {set step 1} {$step <= $count} {incr step} {
     set fraction [expr {double($step) / ($count + 1)}]
-    set net [make_buffer ${name}_$step $trunk_master [expr {$x0 + $fraction * ($x1 - $x0)}] \
+    set net [make_buffer ${name}_$step $chain_master [expr {$x0 + $fraction * ($x1 - $x0)}] \
       [expr {$y0 + $fraction * ($y1 - $y0)}] $net]
   }
   return $net
@@ -264,52 +330,140 @@ if {$spine_repeater ne "NULL" && [$block findInst clk_trunk_spine_2] eq "NULL"} 
   place_at $spine_repeater [expr {$root_x + 0.62 * ($middle_x - $root_x)}] $trunk_y
 }
 
-# Column nets along the band top
-set column_nets [dict create]
-dict set column_nets $middle [make_buffer clk_trunk_middle $trunk_master $middle_x $trunk_y $spine_net]
-foreach side {west east} direction {-1 1} {
-  set net $spine_net
-  set x $middle_x
-  set level 0
-  for {set index [expr {$middle + $direction}]} {$index >= 0 && $index < [llength $channel_centers]} \
-      {incr index $direction} {
-    set net [make_buffer clk_trunk_${side}_$level $trunk_master [expr {$x + 2.0 * $direction}] $trunk_y $net]
-    set column_x [lindex $channel_centers $index]
-    set net [make_span clk_trunk_${side}_${level}_span $net $x $trunk_y $column_x $trunk_y]
-    dict set column_nets $index $net
-    set x $column_x
-    incr level
-  }
+# Column feeds
+# Every channel gets the same number of stages from the port to its ribs.
+# The middle, west and east drivers stand at the middle channel, and the
+# west and east ones span to channels 1 and 3. Channel 4's column drivers
+# stand at channel 3 and span on to their own. Channel 0 takes its clock
+# from the spine repeater through drivers that span back west, one for two
+# column drivers (four on one span read 41.5 ps). A chain from the middle
+# out to channel 0 put it a stage behind the rest (75 ps), and two buffers
+# off the rise at the feed put it 55 ps ahead.
+set column_feeds [dict create]
+set west_net [make_buffer clk_trunk_west_0 $chain_master [expr {$middle_x - 2.0}] $trunk_y $spine_net]
+set west_net [make_span clk_trunk_west_0_span $west_net $middle_x $trunk_y [lindex $channel_centers 1] $trunk_y]
+set east_net [make_buffer clk_trunk_east_0 $chain_master [expr {$middle_x + 2.0}] $trunk_y $spine_net]
+set east_net [make_span clk_trunk_east_0_span $east_net $middle_x $trunk_y [lindex $channel_centers 3] $trunk_y]
+lassign [center_of $spine_repeater] repeater_x
+dict set column_feeds 0 [list $spine_net [expr {$repeater_x - 2.0}]]
+dict set column_feeds 1 [list $west_net [lindex $channel_centers 1]]
+dict set column_feeds 2 [list [make_buffer clk_trunk_middle $chain_master $middle_x $trunk_y $spine_net] $middle_x]
+dict set column_feeds 3 [list $east_net [lindex $channel_centers 3]]
+dict set column_feeds 4 [list $east_net [lindex $channel_centers 3]]
+
+# SRAM clock pins on the register tree
+# Each macro gets a BUFx12f of its own beside its clock pin, so that the
+# 25 fF pin loads no register tap. The two buffers of a channel hang on a
+# tap of their own on the channel's first south rib. Their stage drives one
+# pin where a clock gate drives 12 registers, so the macros are clocked a
+# little ahead of the registers around them, which pays part of the 50 ps
+# hold time of their inputs and keeps them inside the skew limit.
+set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set macro_buffers [dict create]
+set index 0
+foreach pin $macro_clock_pins {
+  set macro [$pin getInst]
+  set box [$pin getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set buffer [odb::dbInst_create $block $macro_master clk_macro_$index]
+  set net [odb::dbNet_create $block clk_macro_${index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set toward_channel [expr {[$macro getOrient] eq "MY" ? 1.5 : -1.5}]
+  set x [expr {$x + $toward_channel}]
+  set y [expr {$y - 0.5}]
+  place_at $buffer $x $y
+  dict lappend macro_buffers [expr {[lsearch -exact $band $macro] / 2}] [list [$buffer findITerm A] $x $y]
+  incr index
 }
 
-# Ribs and taps
+# Columns, ribs and taps
+# The leaf drivers of a region are grouped by place into taps of at most
+# leaves_per_tap, each tap at the centre of its group, and the taps into
+# ribs of at most taps_per_rib. Rib drivers stand side by side over the
+# channel at the band top, and a channel's ribs hang on column drivers of at
+# most ribs_per_column. A tap among its leaf drivers keeps its net short,
+# about 26 fF with eight ICGx5 inputs. The ribs that run 60 um up channel 0
+# read 52 ps with four taps and 47 ps with three, and 39 ps with two.
+set tap_master BUFx16f_ASAP7_75t_SL
+set rib_master BUFx24_ASAP7_75t_SL
+set leaves_per_tap 8
+set taps_per_rib 2
+set ribs_per_column 5
+set rib_span 30.0
 set root_input [[$block findInst clk_trunk_root] findITerm A]
-set tap_nets {}
 set index 0
 foreach center $channel_centers {
+  set ribs {}
   foreach side {south north} {
     set region ${side}_$index
-    if {![dict exists $gates_by_region $region]} {
-      continue
+    set leaves {}
+    if {[dict exists $leaves_by_region $region]} {
+      set leaves [dict get $leaves_by_region $region]
+    }
+    set taps {}
+    if {[llength $leaves] > 0} {
+      foreach group [split_group $leaves $leaves_per_tap] {
+        lappend taps [list $group {*}[centroid $group]]
+      }
+    }
+    set rib_groups {}
+    if {[llength $taps] > 0} {
+      set rib_groups [split_group $taps $taps_per_rib $rib_span]
+    }
+    if {$side eq "south" && [dict exists $macro_buffers $index]} {
+      set macros [dict get $macro_buffers $index]
+      set macro_tap [list $macros {*}[centroid $macros] macro]
+      if {[llength $rib_groups] == 0} {
+        set rib_groups [list [list $macro_tap]]
+      } else {
+        lset rib_groups 0 end+1 $macro_tap
+      }
     }
     set rib_y [expr {$side eq "south" ? $band_top - 1.5 * $row_height : $trunk_y + 2 * $row_height}]
-    set rib_net [make_buffer clk_trunk_rib_$region $trunk_master $center $rib_y [dict get $column_nets $index]]
-    set gates [lsort -real -index 2 [dict get $gates_by_region $region]]
-    set count [expr {([llength $gates] + $gates_per_tap - 1) / $gates_per_tap}]
-    set size [expr {([llength $gates] + $count - 1) / $count}]
-    for {set part 0} {$part < $count} {incr part} {
-      set served [lrange $gates [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-      set y [expr {[tcl::mathop::+ {*}[lmap gate $served {lindex $gate 2}]] / [llength $served]}]
-      set tap_net [make_buffer clk_tap_${region}_$part $trunk_master $center $y $rib_net]
-      foreach gate $served {
-        [lindex $gate 0] disconnect
-        [lindex $gate 0] connect $tap_net
-      }
-      lappend tap_nets $tap_net
-      utl::info FLW 65 [format "tap %s_%d at (%.2f, %.2f) um drives %d gate cells" \
-        $region $part $center $y [llength $served]]
+    set rib_index 0
+    foreach rib_group $rib_groups {
+      lappend ribs [list $region $rib_index $rib_y $rib_group]
+      incr rib_index
     }
   }
+
+  lassign [dict get $column_feeds $index] feed_net feed_x
+  set column_count [expr {([llength $ribs] + $ribs_per_column - 1) / $ribs_per_column}]
+  set tap_total 0
+  for {set column 0} {$column < $column_count} {incr column} {
+    if {$index == 0} {
+      if {$column % 2 == 0} {
+        set west_net [make_buffer clk_trunk_west_1_[expr {$column / 2}] $chain_master $feed_x $trunk_y $feed_net]
+      }
+      set column_net [make_buffer clk_trunk_column_${index}_$column $chain_master $center $trunk_y $west_net]
+    } else {
+      set column_net [make_buffer clk_trunk_column_${index}_$column $chain_master $feed_x $trunk_y $feed_net]
+    }
+    if {$index != 0 && $feed_x != $center} {
+      set column_net [make_span clk_trunk_column_${index}_${column}_span $column_net $feed_x $trunk_y $center $trunk_y]
+    }
+    foreach rib [lrange $ribs [expr {$column * $ribs_per_column}] [expr {($column + 1) * $ribs_per_column - 1}]] {
+      lassign $rib region rib_index rib_y rib_group
+      set rib_net [make_buffer clk_trunk_rib_${region}_$rib_index $rib_master $center $rib_y $column_net]
+      set tap_index 0
+      foreach tap $rib_group {
+        lassign $tap group x y kind
+        set name clk_tap_${region}_${rib_index}_$tap_index
+        if {$kind eq "macro"} {
+          set name clk_tap_${region}_macro
+        }
+        set tap_net [make_buffer $name $tap_master $x $y $rib_net]
+        move_loads $group $tap_net
+        incr tap_index
+        incr tap_total
+      }
+    }
+  }
+  utl::info FLW 65 [format "channel %d: %d column drivers, %d ribs, %d taps" \
+    $index $column_count [llength $ribs] $tap_total]
   incr index
 }
 foreach iterm [$clk_net getITerms] {
@@ -318,32 +472,40 @@ foreach iterm [$clk_net getITerms] {
   }
 }
 
-# Trunk legalized and fixed
+# Tree cells legalized and fixed
+proc is_fixed_tree_cell {inst} {
+  return [expr {[regexp {^clk_(trunk|tap|free|macro)_} [$inst getName]]
+    || [string match ICG* [[$inst getMaster] getName]]}]
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|tap|free)_} [$inst getName]]} {
+  if {[is_fixed_tree_cell $inst]} {
     $inst setPlacementStatus FIRM
   }
 }
 
-# Leaf level
-# Every free net and every clock gate output is listed, because the builder
-# leaves an unlisted gated branch without a tree. pclk has no trunk and gets
-# a plain tree from its port.
-set tree_nets $free_nets
+# pclk tree
+# pclk has no trunk and gets a plain tree from its port. Its gates keep
+# the ICGx4 of the earlier passes.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  }
+}
+
+# The builder leaves a gated branch without a tree unless its net is listed.
+set pclk_nets [list [[$block findBTerm pclk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets $gated
+      lappend pclk_nets $gated
     }
   }
 }
-lappend tree_nets [[$block findBTerm pclk] getNet]
-# The trees are built of SLVT buffers: with LVT ones the tree read 377 ps of
-# insertion at global route, over the 350 ps limit.
 set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+clock_tree_synthesis -clk_nets [join [lmap net $pclk_nets {$net getName}]] \
   -buf_list $leaf_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -apply_ndr none
@@ -448,66 +610,6 @@ proc net_slew {net} {
   return $worst
 }
 
-# SRAM clock pins on the register tree
-# Each macro gets a buffer of its own on the output of the free buffer whose
-# branch holds the leaf nearest to its clock pin, so that its 25 fF pin
-# loads no leaf. The macro is then clocked about two stages ahead of the
-# registers of that branch, which pays most of the 50 ps hold time of its
-# inputs and stays inside the skew limit. Only free branches qualify, since
-# a macro behind a clock gate would lose its clock whenever the gate is off.
-set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set leaves {}
-set pending [list $clk_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [$net getFirstOutput]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      set next [output_net [$iterm getInst]]
-      if {$next ne "NULL"} {
-        lappend pending $next
-      }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] \
-        && $driver ne "NULL" && [lsearch -exact $leaves [$driver getInst]] < 0} {
-      lappend leaves [$driver getInst]
-    }
-  }
-}
-set index 0
-foreach pin $macro_clock_pins {
-  lassign [pin_center $pin] x y
-  set nearest ""
-  set nearest_distance 1e9
-  foreach leaf $leaves {
-    lassign [center_of $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  set branch [output_net $nearest]
-  while {![string match clk_free_* [[[$branch getFirstOutput] getInst] getName]]} {
-    set branch [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $block $macro_master clk_macro_$index]
-  set net [odb::dbNet_create $block clk_macro_${index}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set toward_channel [expr {[[$pin getInst] getOrient] eq "MY" ? 1.5 : -1.5}]
-  place_at $buffer [expr {$x + $toward_channel}] [expr {$y - 0.5}]
-  utl::info FLW 67 [format "%s/clk hangs on %s, its nearest leaf %.1f um away" \
-    [[$pin getInst] getName] [$branch getName] $nearest_distance]
-  incr index
-}
-
 # Propagated clocks
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -519,11 +621,9 @@ read_sdc $sdc_file
 # nets took 57 guide boxes on M2 to M5 away from any pin. The wires stay at
 # single width. A 0.16 um rule was tried and routed, but the extraction reads
 # such a wire at the single-width resistance (84 um of wide M7 came out at
-# 1,050 ohm, 12.5 ohm/um), so it only made the estimate optimistic. The trees
-# below the gate level are the tree builder's leaf level and route on any
-# signal layer. Holding those to M6 and M7 as well crowded the two layers:
-# the trunk was routed round the crowd to 87 ps of slew and insertion rose
-# from 301 to 371 ps at global route.
+# 1,050 ohm, 12.5 ohm/um), so it only made the estimate optimistic. Every
+# net from the port to the leaf drivers' inputs is driven by a trunk, rib or
+# tap buffer and gets the rule. Only the leaf nets route on any signal layer.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -547,29 +647,27 @@ proc assign_trunk_rules {} {
 }
 
 # Legalizing
-# Trunk cells are FIRM and may have grown in the slew repair, so they are
-# legalized with the rest and fixed again.
+# Tree cells are FIRM, so they are legalized with the rest and fixed again.
 proc legalize {} {
-  set trunk {}
+  set fixed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^clk_(trunk|tap|free)_} [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "FIRM" && [is_fixed_tree_cell $inst]} {
       $inst setPlacementStatus PLACED
-      lappend trunk $inst
+      lappend fixed $inst
     }
   }
   detailed_placement
-  foreach inst $trunk {
+  foreach inst $fixed {
     $inst setPlacementStatus FIRM
   }
 }
 
 # Clock timing on global routes
-# The tree is sized and balanced on global-route parasitics, with the same
-# layer settings as the routing stage, because the estimate's M5 wire
-# overstates the trunk on M6 and M7. Each round of changes is routed
-# afresh: incremental routing of the new clock cells left stale parasitics
-# on the trunk (a 40 ps tap input read 107 ps) and stopped the repair that
-# followed with EST-0104.
+# The tree is judged on global-route parasitics, with the same layer
+# settings as the routing stage, because the estimate's M5 wire overstates
+# the trunk on M6 and M7. Each change is routed afresh: incremental routing
+# of new clock cells left stale parasitics on the trunk (a 40 ps tap input
+# read 107 ps) and stopped the repair that followed with EST-0104.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
@@ -582,239 +680,32 @@ proc update_routes {} {
 }
 update_routes
 
-# Clock slew repair
-# The tree builder sizes for the Liberty limit rather than the 45 ps clock
-# limit. A tree buffer whose net shows more than slew_target at any pin moves
-# one step up the ladder a pass, or two when it is over by a quarter. At the
-# top of the ladder its loads are split in two and the second half gets a
-# copy of the buffer, or a net with a single load gets a repeater halfway.
-# Trunk buffers are only sized, and a tap's copy stands beside it on the
-# trunk with the same wide rule. The target leaves room for the difference between
-# global routes and the extracted layout.
-set slew_target 40.0
-set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-
-proc split_loads {inst} {
-  global block db
-  set net [output_net $inst]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list $iterm {*}[pin_center $iterm]]
-    }
-  }
-  set halves [split_group $loads [expr {([llength $loads] + 1) / 2}]]
-  global copy_count
-  set name clk_copy_$copy_count
-  if {[string match clk_tap_* [$inst getName]]} {
-    set name [$inst getName]_copy$copy_count
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  set copy_net [odb::dbNet_create $block ${name}_net]
-  incr copy_count
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    assign_ndr -ndr clock_trunk -net [$copy_net getName]
-  }
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set x 0.0
-  set y 0.0
-  set moved [lindex $halves 1]
-  foreach load $moved {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $copy_net
-    set x [expr {$x + [lindex $load 1] / [llength $moved]}]
-    set y [expr {$y + [lindex $load 2] / [llength $moved]}]
-  }
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    lassign [center_of $inst] x y
-    place_at $copy $x $y
-    $copy setPlacementStatus FIRM
-  } else {
-    place_at $copy $x $y
-  }
-}
-
-# A long net with a single load gets a repeater halfway along
-proc add_repeater {inst} {
-  global block copy_count
-  set net [output_net $inst]
-  set load {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-    }
-  }
-  lassign [center_of $inst] x0 y0
-  lassign [pin_center $load] x1 y1
-  set repeater [odb::dbInst_create $block [$inst getMaster] clk_repeater_$copy_count]
-  set repeater_net [odb::dbNet_create $block clk_repeater_${copy_count}_net]
-  $repeater_net setSigType CLOCK
-  incr copy_count
-  [$repeater findITerm A] connect $net
-  $load disconnect
-  $load connect $repeater_net
-  [$repeater findITerm Y] connect $repeater_net
-  place_at $repeater [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-}
-
+# Clock slew check
+# The tree is sized for slew_target at global route and nothing is repaired
+# here. The target leaves about 10% for the extracted layout, which read
+# 50.3 ps at a pin that global routes put at 45.8 ps.
+set slew_target 38.0
 set roots [list $clk_net [[$block findBTerm pclk] getNet]]
-set copy_count 0
-proc repair_clock_slew {label} {
-  global roots buffer_ladder slew_target db
-  for {set pass 1} {$pass <= 12} {incr pass} {
-    set sized 0
-    set split 0
-    set stuck {}
-    foreach root $roots {
-      foreach net [tree_nets_below $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-          continue
-        }
-        set inst [$driver getInst]
-        set slew [net_slew $net]
-        if {$slew <= $slew_target} {
-          continue
-        }
-        # Clock gates are not sized here: ICGx5 put 28 ps more delay on
-        # its branch than ICGx4 and made it the latest of the tree.
-        set ladder $buffer_ladder
-        set step [lsearch $ladder [[$inst getMaster] getName]]
-        if {$step >= 0 && $step < [llength $ladder] - 1} {
-          set jump [expr {$slew > 1.25 * $slew_target ? 2 : 1}]
-          set step [expr {min($step + $jump, [llength $ladder] - 1)}]
-          $inst swapMaster [$db findMaster [lindex $ladder $step]]
-          incr sized
-        } elseif {$step >= 0 && [llength [$net getITerms]] == 2
-            && [$inst getPlacementStatus] ne "FIRM"} {
-          add_repeater $inst
-          incr split
-        } elseif {$step >= 0 && [llength [$net getITerms]] > 2 \
-            && ([$inst getPlacementStatus] ne "FIRM" || [string match clk_tap_* [$inst getName]])} {
-          split_loads $inst
-          incr split
-        } else {
-          lappend stuck [format "%s (%s) %.1f ps" [$inst getName] [[$inst getMaster] getName] $slew]
-        }
+proc report_clock_slews {label} {
+  global roots slew_target
+  set over {}
+  foreach root $roots {
+    foreach net [tree_nets_below $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
       }
-    }
-    utl::info FLW 68 "clock slew $label, pass $pass: $sized buffers sized up, $split split"
-    if {$sized + $split == 0} {
-      break
-    }
-    update_routes
-  }
-  foreach line $stuck {
-    utl::warn FLW 69 "clock net over $slew_target ps with no repair left: $line"
-  }
-}
-repair_clock_slew "after the tree"
-
-# Branch balancing
-# The gate level cells sit one stage below the taps. Each branch below one of
-# them is timed at SS_EOL, late, and a branch that ends early gets delay
-# buffers ahead of its gate cell until it lies within about one fine step of
-# the latest branch. The first round adds only coarse buffers, and only
-# where a branch is short by at least one and a half of them, because an
-# estimate of 42 ps each overshot the latest branch by 14 ps. The delay that
-# they add is measured, and the second round uses coarse and fine steps
-# scaled by it. A third adds fine buffers only. Every round aims at the same
-# target, so that an overshoot is not chased.
-set coarse_master [$db findMaster BUFx4_ASAP7_75t_L]
-set fine_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set coarse_step 42.0
-set fine_step 22.0
-set tap_nets {}
-foreach inst [$block getInsts] {
-  if {[string match clk_tap_* [$inst getName]]} {
-    lappend tap_nets [output_net $inst]
-  }
-}
-
-proc branch_latency {gate} {
-  set latest 0.0
-  foreach sink [sinks_below [output_net $gate]] {
-    set latest [expr {max($latest, [late_arrival $sink SS_EOL])}]
-  }
-  return $latest
-}
-
-set delay_count 0
-set first_round [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  set gates {}
-  foreach net $tap_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
-        set gate [$iterm getInst]
-        if {[llength [sinks_below [output_net $gate]]] > 0} {
-          lappend gates [list $gate $iterm [branch_latency $gate]]
-        }
+      set slew [net_slew $net]
+      if {$slew > $slew_target} {
+        lappend over [list [format "%s (%s) %.1f ps" [[$driver getInst] getName] \
+          [[[$driver getInst] getMaster] getName] $slew] $slew]
       }
     }
   }
-  set gates [lsort -real -decreasing -index 2 $gates]
-  if {$round == 1} {
-    set target [lindex $gates 0 2]
+  utl::info FLW 68 "clock nets over $slew_target ps $label: [llength $over]"
+  foreach line [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+    utl::warn FLW 69 "clock net over $slew_target ps $label: [lindex $line 0]"
   }
-  if {$round == 2} {
-    set ratios {}
-    dict for {name record} $first_round {
-      lassign $record before count
-      lappend ratios [expr {([branch_latency [$block findInst $name]] - $before) / ($count * $coarse_step)}]
-    }
-    if {[llength $ratios] > 0} {
-      set ratio [expr {[tcl::mathop::+ {*}$ratios] / [llength $ratios]}]
-      set coarse_step [expr {$coarse_step * $ratio}]
-      set fine_step [expr {$fine_step * $ratio}]
-    }
-    utl::info FLW 77 [format "balancing steps measured: coarse %.1f ps, fine %.1f ps" $coarse_step $fine_step]
-  }
-  utl::info FLW 75 [format "latest branches: %s" [join [lmap gate [lrange $gates 0 2] {
-    format "%s %.1f ps" [[lindex $gate 0] getName] [lindex $gate 2]}] ", "]]
-  set inserted 0
-  foreach gate $gates {
-    lassign $gate inst input latency
-    set deficit [expr {$target - $latency}]
-    set chain {}
-    if {$round == 1} {
-      while {$deficit >= 1.5 * $coarse_step} {
-        lappend chain $coarse_master
-        set deficit [expr {$deficit - $coarse_step}]
-      }
-      if {[llength $chain] > 0} {
-        dict set first_round [$inst getName] [list $latency [llength $chain]]
-      }
-    } else {
-      while {$round == 2 && $deficit >= $coarse_step} {
-        lappend chain $coarse_master
-        set deficit [expr {$deficit - $coarse_step}]
-      }
-      if {$deficit >= 0.75 * $fine_step} {
-        lappend chain $fine_master
-      }
-    }
-    lassign [center_of $inst] x y
-    foreach master $chain {
-      set delay [odb::dbInst_create $block $master clk_delay_$delay_count]
-      set net [odb::dbNet_create $block clk_delay_${delay_count}_net]
-      $net setSigType CLOCK
-      [$delay findITerm A] connect [$input getNet]
-      $input disconnect
-      $input connect $net
-      [$delay findITerm Y] connect $net
-      place_at $delay $x $y
-      set input [$delay findITerm A]
-      incr delay_count
-      incr inserted
-    }
-  }
-  utl::info FLW 72 [format "balancing round %d: %d branches, latest %.1f ps, %d delay buffers added" \
-    $round [llength $gates] $target $inserted]
-  update_routes
 }
 
 # Tree report
@@ -861,14 +752,9 @@ proc report_clock_tree {label} {
   return $lines
 }
 
-# Slew after balancing
-# The delay buffers move loads and change the routes of the tap nets, so
-# the slew repair runs once more.
-repair_clock_slew "after balancing"
-
 # Tree placed
-update_routes
 set tree_lines [report_clock_tree "before repair"]
+report_clock_slews "before repair"
 write_db $build_dir/4_cts_tree.odb
 
 # Timing repair
@@ -895,13 +781,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 legalize
 check_placement -verbose
 update_routes
-
-# Slew after repair
-# Hold buffers crowd the rows, and legalizing them moved tree cells far
-# enough to put 62 ps on a copy buffer's input, so the slew repair runs a
-# third time.
-repair_clock_slew "after repair"
-check_placement -verbose
+# Tree after repair
+# Hold buffers crowd the rows. The tree cells are fixed, so legalizing moves
+# only the rest, and the slew check shows what that did to the clock nets.
+report_clock_slews "after repair"
 
 # Reports
 proc slack_summary {stage} {
