@@ -335,17 +335,20 @@ if {$spine_repeater ne "NULL" && [$block findInst clk_trunk_spine_2] eq "NULL"} 
 # The middle, west and east drivers stand at the middle channel, and the
 # west and east ones span to channels 1 and 3. Channel 4's column drivers
 # stand at channel 3 and span on to their own. Channel 0 takes its clock
-# from the spine repeater through drivers that span back west, one for two
-# column drivers (four on one span read 41.5 ps). A chain from the middle
-# out to channel 0 put it a stage behind the rest (75 ps), and two buffers
-# off the rise at the feed put it 55 ps ahead.
+# from a second spine repeater beside the first, through drivers that span
+# back west, one for two column drivers (four on one span read 41.5 ps). On
+# the first repeater they put its net at 42.8 ps after timing repair. A
+# chain from the middle out to channel 0 put it a stage behind the rest
+# (75 ps), and two buffers off the rise at the feed put it 55 ps ahead.
 set column_feeds [dict create]
 set west_net [make_buffer clk_trunk_west_0 $chain_master [expr {$middle_x - 2.0}] $trunk_y $spine_net]
 set west_net [make_span clk_trunk_west_0_span $west_net $middle_x $trunk_y [lindex $channel_centers 1] $trunk_y]
 set east_net [make_buffer clk_trunk_east_0 $chain_master [expr {$middle_x + 2.0}] $trunk_y $spine_net]
 set east_net [make_span clk_trunk_east_0_span $east_net $middle_x $trunk_y [lindex $channel_centers 3] $trunk_y]
 lassign [center_of $spine_repeater] repeater_x
-dict set column_feeds 0 [list $spine_net [expr {$repeater_x - 2.0}]]
+set spine_west_net [make_buffer clk_trunk_spine_west $chain_master [expr {$repeater_x - 2.0}] $trunk_y \
+  [[$spine_repeater findITerm A] getNet]]
+dict set column_feeds 0 [list $spine_west_net [expr {$repeater_x - 2.0}]]
 dict set column_feeds 1 [list $west_net [lindex $channel_centers 1]]
 dict set column_feeds 2 [list [make_buffer clk_trunk_middle $chain_master $middle_x $trunk_y $spine_net] $middle_x]
 dict set column_feeds 3 [list $east_net [lindex $channel_centers 3]]
