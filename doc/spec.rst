@@ -442,15 +442,16 @@ pin.
      - 375.4
 
 A stage that drives a loaded wire takes 30 to 40 ps, and one that drives a
-single cell beside it about 24 ps, so we count 33 ps a stage. The global-route
-estimate read the same insertion as the extracted layout within 1 ps on that
-pass, but the routing stage's repairs and legalization added about 13 ps. We
-keep 30 ps of margin for them, so the tree may take 320 ps at global route.
-That allows (320 - 5) / 33 = 9.5, or nine stages from the port to the farthest
-register, counting its leaf driver. The first pass used eleven, four of them
-below the clock gate.
+single cell beside it about 24 ps, so we count 33 ps a stage. On that pass
+the tree stage's own timing repair added 13 ps (361.6 to 374.6 ps at global
+route), and the routed layout read within 1 ps of the last global-route
+figure. We keep 30 ps of margin for such changes, so the tree may take
+320 ps at global route. That allows (320 - 5) / 33 = 9.5, or nine stages
+from the port to the farthest register, counting its leaf driver. The first
+pass used eleven, four of them below the clock gate.
 
-The tree is therefore built with one leaf driver above each register:
+The tree is therefore built with one leaf driver above each register, and
+every channel gets the same eight stages:
 
 .. list-table::
    :header-rows: 1
@@ -458,15 +459,21 @@ The tree is therefore built with one leaf driver above each register:
    * - level
      - cell
      - fanout
-   * - root, feed, spine repeater
-     - BUFx16f, BUFx16f, BUFx24
-     - one, one, three
-   * - column driver (one chain stage more to channels 0 and 4)
+   * - root, feed
+     - BUFx16f
+     - one
+   * - spine repeater, and a second one beside it for channel 0
      - BUFx24
-     - rib drivers of one channel
+     - three (two for channel 0)
+   * - middle, west and east drivers (channel 0: drivers that span back west)
+     - BUFx24
+     - column drivers of one or two channels
+   * - column driver
+     - BUFx24
+     - up to five rib drivers
    * - rib driver
      - BUFx24
-     - up to four taps
+     - up to two taps
    * - tap
      - BUFx16f
      - up to eight leaf drivers
@@ -474,29 +481,32 @@ The tree is therefore built with one leaf driver above each register:
      - ICGx5 or BUFx12f
      - up to 12 or 16 registers
 
-The farthest register is then eight stages from the port, about 265 ps by the
-table. Each clock gate is cloned so that every copy drives up to 12 of its
-registers directly. A clone keeps the gate's enable and test enable nets and
-is named after it (``u_table.u_bg_gate.u_icg_clone_3``). Free registers hang
-on free buffers of the same level. Every net from the port to the leaf
-drivers' inputs carries the trunk rule and is routed on M6 and M7. Only the
-leaf nets, from a leaf driver to its registers, use the signal layers.
+By the table the farthest register is then about 265 ps from the port. Each
+clock gate is cloned so that every copy drives up to 12 of its registers
+directly, in a group no wider and taller than 30 um in sum. A clone keeps
+the gate's enable and test enable nets and is named after it
+(``u_table.u_bg_gate.u_icg_clone_3``). Free registers hang on free buffers
+of the same level. Every net from the port to the leaf drivers' inputs
+carries the trunk rule and is routed on M6 and M7. Only the leaf nets, from
+a leaf driver to its registers, use the signal layers.
 
 The rib and tap levels are not merged. A tap must sit among its leaf drivers
-to keep its net short, and a rib driver that fed 30 leaf drivers directly
-would carry about 100 fF, far over what a BUFx24 drives within the
-transition limit.
+to keep its net short, and a rib driver that fed 16 leaf drivers directly
+would carry about 60 fF of pins and wire, far over what a BUFx24 drives
+within the transition limit.
 
 The transition target is 38 ps at global route. On the first pass the
 worst clock pin read 45.8 ps at global route and 50.3 ps extracted (about
 10% more), and 38 ps plus 10% stays under 45 ps with some room. The fanouts
 above are set from the Liberty tables at ``SS_EOL`` to meet it. An ICGx5 with
-12 registers and its wire drives about 11 fF (32 ps), a BUFx12f with 16
-registers about 15 fF (25 ps), and a tap with eight ICGx5 inputs and its wire
-about 26 fF (28 ps at the driver).
+12 registers and its wire drives about 11 fF (32 ps) and a BUFx12f with 16
+registers about 15 fF (25 ps). A tap with eight ICGx5 inputs and its wire
+drives about 26 fF (28 ps at the driver). Ribs with more than two taps ran
+up channel 0 to 47 ps and more.
 
-Each SRAM clock pin gets a BUFx12f of its own beside the pin, fed from the
-first south rib of its channel, one level above the registers' taps. The
-macros are then clocked about one stage ahead of the registers around them,
-which pays part of the 50 ps hold time of their inputs, and stay inside the
-80 ps skew. ``pclk`` has no trunk and gets a plain tree from its port.
+Each SRAM clock pin gets a BUFx12f of its own beside the pin. The two of a
+channel hang on a tap of their own on the channel's first south rib. That
+stage drives one pin where a clock gate drives 12 registers, so the macros
+are clocked a little ahead of the registers around them, which pays part
+of the 50 ps hold time of their inputs, and stay inside the 80 ps skew.
+``pclk`` has no trunk and gets a plain tree from its port.
