@@ -78,3 +78,13 @@ whose scripts and RTL the run used.
      - 0 (sign-off deck, sampled)
      - 22,351
      - ``full_pass.rst``
+   * - clock tree with cloned gates (fourth insertion attempt)
+     - cb820c6
+     - global route
+     - 0 (global route)
+     - 0
+     - 0 at ``SS_EOL`` and ``FF`` (global route)
+     - 0
+     - not routed
+     - 7,780 of standard cells after the tree stage (first pass 8,023 there)
+     - ``clock_tree.rst``
