@@ -114,3 +114,13 @@ whose scripts and RTL the run used.
      - 515 checker markers, all made by its tiling, and 0 judged markers from the sign-off deck in three draws of 87 windows
      - 
      - ``drc.rst``
+   * - clock tree with cloned gates (fourth insertion attempt)
+     - cb820c6
+     - global route
+     - 0 (global route)
+     - 0
+     - 0 at ``SS_EOL`` and ``FF`` (global route)
+     - 0
+     - not routed
+     - 7,780 of standard cells after the tree stage (first pass 8,023 there)
+     - ``clock_tree.rst``
