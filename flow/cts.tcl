@@ -124,10 +124,12 @@ foreach macro $band {
 # the free registers a free buffer. A gate with more registers than
 # gate_registers is cloned, and each clone takes a compact group of them
 # with the gate's own enable and test enable nets. The sizes come from the
-# SS_EOL tables at the 38 ps target: an ICGx5 with 12 registers and its wire
-# gives about 32 ps, a BUFx12f with 16 about 25 ps.
+# SS_EOL tables at the 38 ps target: an ICGx5 with 10 registers and its wire
+# gives about 35 ps, a BUFx12f with 16 about 25 ps. With 12 registers a
+# group needs about 40 um of wire, and its far pin read 42.8 ps at global
+# route, which the extraction would take over 45 ps.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
-set gate_registers 12
+set gate_registers 10
 set free_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set free_registers 16
 set leaf_span 30.0
