@@ -14,6 +14,10 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 include flow/settings.mk
+
+# The database that sign-off, the views, the reports and the own checks
+# judge: the ECO round's, or 6_final without it
+FINAL_STAGE ?= 7_eco
 -include flow/pnr.mk
 -include flow/backend.mk
 include tests/own_checks.mk
@@ -75,7 +79,7 @@ bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench -j $(THREADS) --out build/signoff_bench
 
 # Buffers of a layout by origin (BUFFERS_FROM, default the final database)
-BUFFERS_FROM ?= 6_final
+BUFFERS_FROM ?= $(FINAL_STAGE)
 .PHONY: buffer_report
 buffer_report:
 	$(OPENROAD) -no_splash -python -exit tests/buffer_origins.py $(BUILD_DIR)/$(BUFFERS_FROM).odb \
@@ -87,13 +91,14 @@ clean:
 # Full sign-off: the rebuilt layout, the hand-off views, the signoff
 # command, the project's own checks and their bad inputs. Every part runs
 # even when an earlier one fails. SIGNOFF_ARGS=--record writes the figures
-# to runs/signoff.csv. The ECO round (make eco) is left out, because its
-# detailed route stops with DRT-1231 on the full design.
+# to runs/signoff.csv. FINAL_STAGE=6_final judges the layout without the
+# ECO round.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: finish views
+signoff: $(if $(filter 7_eco,$(FINAL_STAGE)),eco,finish) views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D stage=$(FINAL_STAGE) -j $(THREADS) --out build/signoff/$(DESIGN) \
+		$(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
 	$(MAKE) --no-print-directory -k power || status=1; \
 	$(MAKE) --no-print-directory -k check_views || status=1; \

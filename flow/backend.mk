@@ -28,7 +28,7 @@ ECO_OUTPUTS = $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.r
 # Views come from the final database, or from the ECO round's with
 # VIEWS_FROM=7_eco. VIEWS_DEPS= builds them from a database already in
 # BUILD_DIR without checking the stages before it.
-VIEWS_FROM ?= 6_final
+VIEWS_FROM ?= $(FINAL_STAGE)
 VIEWS_DEPS ?= $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
 VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb $(BUILD_DIR)/$(VIEWS_FROM).gds flow/views.tcl $(BACKEND_COMMON)
 VIEWS_OUTPUTS = $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _pg.v _SS_EOL.lib _TT.lib _FF.lib \
@@ -62,7 +62,7 @@ views: $(VIEWS_DEPS)
 # One session for each mode and corner, on the parasitics that sign-off
 # judged. They exist only after a sign-off run, so the target fails without
 # them unless REPORTS_SPEF_DIR names other SPEF files (CORNER.spef).
-REPORTS_FROM ?= 6_final
+REPORTS_FROM ?= $(FINAL_STAGE)
 REPORTS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 REPORTS_DIR ?= $(BUILD_DIR)/reports
 REPORT_RUNS := func_SS_EOL shift_SS_EOL func_FF shift_FF
@@ -94,7 +94,7 @@ $(REPORT_TARGETS): report_%:
 # Lists every net from the clk port to the inputs of the leaf drivers, and
 # fails only where the listing could not be completed. The own check
 # check_trunk fails on any wire below M6 beyond pin access as well.
-TRUNK_FROM ?= 6_final
+TRUNK_FROM ?= $(FINAL_STAGE)
 
 trunk_report:
 	@test -f $(BUILD_DIR)/$(TRUNK_FROM).odb || { echo "trunk_report: FAIL missing $(BUILD_DIR)/$(TRUNK_FROM).odb" >&2; exit 1; }
@@ -120,7 +120,7 @@ trunk_report:
 # Layout pictures
 # Cells by unit with the macros and the clock trunk, and the trunk alone with
 # whatever lies below M6 beyond pin access. Drawn by KLayout's Python.
-PICTURES_FROM ?= 6_final
+PICTURES_FROM ?= $(FINAL_STAGE)
 PICTURES_DIR ?= $(BUILD_DIR)/pictures
 PYTHON_EXE ?=
 
@@ -184,7 +184,7 @@ $(VIEWS_FLAT_CHECKS):
 # the netlist's register pins, and OpenSTA propagates them through the logic.
 # Each corner is a session of its own. The drop is then solved with the same
 # activity by the project's own IR check.
-POWER_FROM ?= 6_final
+POWER_FROM ?= $(FINAL_STAGE)
 VERILATOR ?= verilator
 POWER_CORNERS ?= TT SS_EOL
 POWER_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics

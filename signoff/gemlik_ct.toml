@@ -2,9 +2,9 @@ include = "signoff/gemlik_ct.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database by default; -D stage=7_eco judges the ECO round's
+# The ECO round's database by default; -D stage=6_final judges the one before it
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/gemlik_ct/1_synth.v"

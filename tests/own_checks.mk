@@ -1,8 +1,8 @@
 # Project checks beside signoff, included by the Makefile
 
 CHECK_DIR ?= $(BUILD_DIR)/checks
-CHECK_ODB ?= $(BUILD_DIR)/6_final.odb
-CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
+CHECK_ODB ?= $(BUILD_DIR)/$(FINAL_STAGE).odb
+CHECK_NETLIST ?= $(BUILD_DIR)/$(FINAL_STAGE).v
 CHECK_CHAINS ?= $(BUILD_DIR)/4_cts_scan_chains.txt
 CHECK_CTS_ODB ?= $(BUILD_DIR)/4_cts.odb
 CHECK_SPEF ?=
