@@ -21,9 +21,13 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
     $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/6_final.rpt $(BUILD_DIR)/6_final.spef
 
 # The ECO routes its repairs into 7_eco_route.odb, and the finishing script
-# then fills and streams that database as 7_eco.
-ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON)
-ECO_OUTPUTS = $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
+# then fills and streams that database as 7_eco. ECO_SPEF names a folder of
+# sign-off parasitics (SS_EOL.spef, FF.spef) to repair against; without it
+# the round reads the finishing stage's own extraction.
+ECO_SPEF ?=
+ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON) \
+    $(if $(ECO_SPEF),$(ECO_SPEF)/SS_EOL.spef $(ECO_SPEF)/FF.spef)
+ECO_OUTPUTS = $(BUILD_DIR)/7_eco_route.odb $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 
 # Views come from the final database, or from the ECO round's with VIEWS_FROM=7_eco
 VIEWS_FROM ?= 6_final
@@ -49,8 +53,9 @@ finish: route
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/finish.log)
 
 eco: finish
-	$(call stage,eco,$(BUILD_DIR),$(ECO_INPUTS),$(THREADS),$(ECO_OUTPUTS),\
-		$(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log && \
+	$(call stage,eco,$(BUILD_DIR),$(ECO_INPUTS),$(THREADS) $(ECO_SPEF),$(ECO_OUTPUTS),\
+		rm -f $(BUILD_DIR)/7_eco_route.odb && \
+		$(if $(ECO_SPEF),GCT_SIGNOFF_SPEF=$(ECO_SPEF)) $(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log && \
 		GCT_FINISH_FROM=$(BUILD_DIR)/7_eco_route.odb GCT_FINISH_NAME=7_eco \
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/eco_finish.log)
 

@@ -57,15 +57,11 @@ proc pin_of {iterm} {
 }
 
 # Starting state
-# Masters, places and pins of every cell, to find what the round changes.
+# Masters and places of every cell, to count what the round changes
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {pin_of $iterm}]]
 }
 
 # Clock slew
@@ -153,102 +149,44 @@ foreach inst $firm {
   $inst setPlacementStatus FIRM
 }
 
-# Wires of changed nets
-# A net loses its wires when a pin joined or left it, or when one of its
-# cells was resized or moved. The nets of cells within neighbour_reach of a
-# changed cell lose theirs too, because a wire left beside a new cell can
-# take a neighbouring pin's last access point, which stopped a first round
-# with DRT-1231 on an untouched register's D pin.
-set changed [dict create]
+# Wires
+# Every signal net is routed again from its guides, and only the nets that
+# the round added or changed are routed globally again. A kept wire can end
+# on a pin away from its access points: the first route left the D net of
+# u_ingress0.g_entry[2].data[82]_reg in two pieces at x = 2.85 um, on the pin
+# and 3 nm short of its access point. That x is a gcell line and a worker
+# edge in the router's second pass, so the worker west of it saw the wire
+# end on the pin but no access point, and a first round that kept the wire
+# stopped there with DRT-1231.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    dict set changed $name 1
+    incr changed
     continue
   }
   lassign [dict get $before $name] master location
   if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    dict set changed $name 1
+    incr changed
   }
 }
-
-# Cells near a changed cell, found through buckets of bucket_size
-proc cells_near {changed reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set bucket_size [expr {10 * $dbu}]
-  set margin [expr {round($reach * $dbu)}]
-  set buckets [dict create]
-  dict for {name flag} $changed {
-    set box [[$block findInst $name] getBBox]
-    for {set bx [expr {([$box xMin] - $margin) / $bucket_size - 1}]} {$bx <= ([$box xMax] + $margin) / $bucket_size} {incr bx} {
-      for {set by [expr {([$box yMin] - $margin) / $bucket_size - 1}]} {$by <= ([$box yMax] + $margin) / $bucket_size} {incr by} {
-        dict lappend buckets "$bx,$by" [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      }
-    }
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  set near [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set key "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]"
-    if {![dict exists $buckets $key]} {
-      continue
-    }
-    foreach area [dict get $buckets $key] {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        dict set near [$inst getName] 1
-        break
-      }
-    }
-  }
-  return $near
 }
-
-proc clear_wires {pins_before changed reach} {
-  set block [ord::get_db_block]
-  set near [cells_near $changed $reach]
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set pins [lsort [lmap iterm [$net getITerms] {pin_of $iterm}]]
-    set touched [expr {![dict exists $pins_before [$net getName]] \
-      || [dict get $pins_before [$net getName]] ne $pins}]
-    if {!$touched} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $near [[$iterm getInst] getName]]} {
-          set touched 1
-          break
-        }
-      }
-    }
-    if {$touched} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  return $rerouted
-}
-
-set neighbour_reach 1.0
-set rerouted [clear_wires $pins_before $changed $neighbour_reach]
-utl::info FLW 102 "[dict size $changed] cells added, resized or moved; $rerouted nets to route again"
+utl::info FLW 102 "$changed cells added, resized or moved; wires of $cleared nets cleared"
+global_route -end_incremental
 
 # Routing
-# Should the router still find a pin without access, the reach is widened
-# and the round routed once more.
-global_route -end_incremental
-if {[catch {detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1} message]} {
-  utl::warn FLW 106 "ECO detailed route stopped ($message), wires cleared within 4 um and routed again"
-  global_route -start_incremental
-  set rerouted [clear_wires $pins_before $changed 4.0]
-  utl::info FLW 102 "$rerouted nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+# A stop or any violation left fails the stage.
+detailed_route -output_drc $build_dir/7_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [detailed_route_num_drvs]
+utl::info FLW 103 "ECO detailed route: $violations violations left, in 7_eco_drc.rpt"
+if {$violations > 0} {
+  write_db $build_dir/7_eco_route_failed.odb
+  utl::error FLW 109 "ECO detailed route left $violations violations"
 }
-utl::info FLW 103 "ECO detailed route: [detailed_route_num_drvs] violations left"
-
 write_db $build_dir/7_eco_route.odb
