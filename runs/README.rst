@@ -78,3 +78,13 @@ whose scripts and RTL the run used.
      - 0 (sign-off deck, sampled)
      - 22,351
      - ``full_pass.rst``
+   * - ECO round, every wire routed again
+     - 41b90ad, on copies of the first full pass's databases
+     - ``7_eco`` GDS, sign-off slack and electrical only
+     - +66.2 (sign-off)
+     - 0
+     - +0.59 at FF (sign-off)
+     - not reported
+     - 0 (router), 560 (checker), sign-off routing not run
+     - not measured
+     - ``eco.rst``
