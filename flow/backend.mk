@@ -22,7 +22,7 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 
 # The ECO routes its repairs into 7_eco_route.odb, and the finishing script
 # then fills and streams that database as 7_eco. ECO_SPEF names a folder of
-# sign-off parasitics (SS_EOL.spef, FF.spef) to repair against; without it
+# sign-off parasitics (SS_EOL.spef, FF.spef) to repair against. Without it
 # the round reads the finishing stage's own extraction.
 ECO_SPEF ?=
 ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/finish.tcl $(BACKEND_COMMON) \
