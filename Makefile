@@ -89,21 +89,26 @@ clean:
 	rm -rf $(BUILD_DIR) $(LIB_DIR) build/signoff_bench
 
 # Full sign-off: the rebuilt layout, the hand-off views, the signoff
-# command, the project's own checks and their bad inputs. Every part runs
-# even when an earlier one fails. SIGNOFF_ARGS=--record writes the figures
+# command, the project's own checks and their bad inputs. The own checks run
+# beside the signoff command, and the timing reports and power after it,
+# since they read its parasitics. Every part runs even when another fails. SIGNOFF_ARGS=--record writes the figures
 # to runs/signoff.csv. FINAL_STAGE=6_final judges the layout without the
 # ECO round.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(if $(filter 7_eco,$(FINAL_STAGE)),eco,finish) views
+	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D stage=$(FINAL_STAGE) -j $(THREADS) --out build/signoff/$(DESIGN) \
-		$(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k reports || status=1; \
-	$(MAKE) --no-print-directory -k power || status=1; \
-	$(MAKE) --no-print-directory -k check_views || status=1; \
-	$(MAKE) --no-print-directory buffer_report || status=1; \
+	( $(SIGNOFF) run signoff/$(DESIGN).toml -D stage=$(FINAL_STAGE) -j $(THREADS) --out build/signoff/$(DESIGN) \
+		$(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status ) & \
+	command=$$!; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory -k check_cases || status=1; \
+	$(MAKE) --no-print-directory -k check_views || status=1; \
+	$(MAKE) --no-print-directory buffer_report || status=1; \
+	wait $$command; cat build/signoff/$(DESIGN).log; \
+	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory -k reports || status=1; \
+	$(MAKE) --no-print-directory -k power || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status

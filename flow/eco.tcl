@@ -67,13 +67,14 @@ foreach inst [$block getInsts] {
 # Clock slew
 # The repairs below leave clock nets alone, so a tree buffer or clock gate
 # whose net is over 43 ps on this layout moves up the tree script's ladder
-# here, two steps when it is over by a quarter. The 2 ps under the 45 ps
-# limit cover the difference between the flow's extraction and sign-off's.
+# here, two steps when it is over by a quarter. The 4 ps under the 45 ps
+# limit cover the new routes, since every net is routed again below: a round
+# with 2 ps left 47.8 ps on 3 clock pins.
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_ladder {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
   ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-set clock_slew_target 43.0
+set clock_slew_target 41.0
 global_route -start_incremental
 set sized 0
 foreach inst [$block getInsts] {
@@ -113,10 +114,11 @@ foreach inst [$block getInsts] {
 # Repair
 # The hold margin is the one used after the tree and at global route.
 # Nets that the round adds have no extracted parasitics (EST-0027), and a
-# trial round with a 5% margin left new nets at up to 85 ps once routed, so
-# slew is repaired to 20% under the limit.
+# trial round with a 5% margin left new nets at up to 85 ps once routed. With
+# 20% every net routed again and 19 pins still went over, so slew is
+# repaired to 30% under the limit.
 set hold_margin 5
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
@@ -189,4 +191,7 @@ if {$violations > 0} {
   write_db $build_dir/7_eco_route_failed.odb
   utl::error FLW 109 "ECO detailed route left $violations violations"
 }
+
+# Slew on the new routes
+source $flow_dir/eco_slew.tcl
 write_db $build_dir/7_eco_route.odb
