@@ -517,7 +517,7 @@ module gct_displace
 
   // The match flags have no reset and are first loaded in the slot B after
   // reset, and they then hold for a frame, so they are checked in slot C.
-  assert property (@(posedge clk) disable iff (!rst_n) slot_c |-> (match_set & (match_set - 9'd1)) == 9'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !slot_c || (match_set & (match_set - 9'd1)) == 9'd0);
   assert property (@(posedge clk) disable iff (!rst_n)
     (stash_reserved & (stash_reserved - 8'd1)) == 8'd0 && (fly_busy == (stash_reserved != 8'd0)));
   assert property (@(posedge clk) disable iff (!rst_n) (stash_reserved & stash_valid) == 8'd0);

@@ -1,0 +1,208 @@
+Closure of the first full pass's misses
+=======================================
+
+The first full pass (commit 095e9de, ``runs/full_pass.rst``) ended with
+SIGNOFF FAIL on ``slack`` (hold at FF) and ``electrical`` (data transition),
+and its own checks missed clock insertion, clock transition and trunk
+layers. This record takes each class at its cause, in the stage that makes
+it. The trials were judged at the tree stage or at global route on copies of
+a placement, and one candidate run (commit 1de116c, ``cand3`` below) took the
+scan and routing changes through to a routed layout with the first pass's
+clock tree. The release run at commit @REL_COMMIT@ took everything together
+(``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout, record
+``runs/release.rst``).
+
+Clock tree
+----------
+
+The first pass's tree had nine stages above each clock gate and three
+below it (the gate, the tree builder's copy, the leaf buffer), and the three
+earlier attempts had all adjusted that structure. The fourth attempt, planned
+in the specification (Clocking) with a stage budget read from the first
+pass's paths, clones every clock gate so that each copy drives its registers
+directly and builds every level from the port to the leaf drivers as the
+project's own trunk, with the trunk rule on M6 and M7. ``runs/clock_tree.rst``
+has the diagnosis and the trials. The changed section then went through a
+design review from the requirements alone (Gemlik-CT design review, C1 to
+C11). Its case C3 found that a clone with 12 registers needs about 40 um of
+wire and would go over 45 ps once extracted. A trial at 12 read 42.8 ps at
+global route on a register clock pin, so clones now take 10 registers, which
+read 39.8 ps at the worst tree pin at global route. Both trials ran the
+tree stage and the global-route part of the routing stage on the candidate
+run's placement, with the chains reordered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``SS_EOL`` unless marked)
+     - first pass, routed
+     - new tree, 12 a clone, global route
+     - new tree, 10 a clone, global route
+     - release run, routed
+   * - insertion
+     - 375.4 ps
+     - 299.4 ps
+     - 295.9 ps
+     - @REL_INSERTION@
+   * - skew
+     - 65.9 ps
+     - 45.6 ps
+     - 43.7 ps
+     - @REL_SKEW@
+   * - worst clock transition
+     - 50.3 ps (5 pins over 45 ps)
+     - 42.8 ps
+     - 39.8 ps
+     - @REL_CLOCK_SLEW@
+   * - trunk wire below M6 beyond pin access
+     - 630 um on 135 nets
+     - no guide box below M6 away from pins
+     - no guide box below M6 away from pins
+     - @REL_TRUNK@
+   * - clock gates and clock buffers of ``clk``
+     - 49 and 1,815
+     - 560 and 309
+     - 
+     - @REL_CLOCK_CELLS@
+
+Scan chains and hold
+--------------------
+
+Most hold buffers of the first pass sat on scan hops (a register's QN
+straight into the next scan input) between registers under different leaf
+drivers, where the skew between the two was against the hop. The chains are
+now reordered once the tree is built (``flow/scan_reorder.tcl``). Each chain
+keeps its members, its head beside ``scan_in`` and its tail beside
+``scan_out``, so chains stay balanced, on one clock and never end on a
+synchronizer's first stage. In between, registers under one leaf driver
+follow each other, the groups follow the placement walk, and a walk to the
+nearest register inside a group keeps the hops short. A first version that
+kept a leaf's registers in one group however far apart they lay doubled the
+hop wire (19,048 to 31,172 um) and made ``repair_design`` add 1,652 buffers
+in a trial on the first pass's tree. Splitting a group where its registers
+lie more than 24 places apart on the walk kept the wire at 19,805 um. On the
+first pass's tree, repaired as the tree stage does, the reordered chains
+took 4,545 hold buffers and 261 from ``repair_design`` against 6,592 and 62
+in the original order.
+
+.. code-block:: text
+
+   [INFO FLW-0126] scan hops between leaf drivers: 5978 before, 1663 after; 227 hop buffers removed
+
+The hold margin at global route comes from the candidate run. Its routing
+stage wrote the 961 worst FF hold endpoints after repair
+(``5_route_hold_gr.rpt``), and the same endpoints were then timed on the
+extracted layout. They lost 2.7 ps on average and 9.6 ps at most, and 330 of
+them lost more than 5 ps, so the 5 ps margin of the first pass could not
+hold. The margin is now 10 ps, and the worst of those endpoints ended at
++4.36 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - candidate (old tree, reordered chains, 10 ps)
+     - release run
+   * - hold buffers, tree stage and global route
+     - 6,620 and 392
+     - 3,831 and 1,193
+     - @REL_HOLD_BUFFERS@
+   * - hold at FF, worst (sign-off, or the flow's extraction for the candidate)
+     - -1.46 ps on 3 endpoints
+     - +4.36 ps
+     - @REL_HOLD_FF@
+
+Data transition
+---------------
+
+The worst pin of the first pass, ``scan_en_tree_buf_2_1/A`` at 96.9 ps,
+sat on the scan enable's root net. That net ran from the port buffer on the
+north edge to the tops of both enable trees near the die centre, and
+``repair_design`` put a single repeater on the way to one of them. The
+placement script now puts a BUFx12f at the centre of the tree tops, so the
+port net has one load and the root net short wires.
+
+The other pins were data nets that the global-route estimate passed and the
+extraction put over the limit, by up to 8 ps on the first pass and up to
+11.5 ps on the candidate run (48 pins). They are read on the extracted layout
+in the ECO round, which repairs slew 30% under the limit, routes every net
+again, extracts the new routes and moves the driver of each net still over
+the limit to the SLVT cell of the same footprint. On the first pass's round
+that step took the pins over the limit from 19 to 13, with no new placement
+or route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``SS_EOL``)
+     - first pass
+     - candidate, before an ECO
+     - release run
+   * - pins over 75 ps
+     - 19, worst 96.9 ps
+     - 48, worst 86.5 ps
+     - @REL_SLEW@
+
+The flow's timing view
+----------------------
+
+The specification (Clocks, resets and modes, Timing view of the flow) now
+says why the flow's single view covers both sign-off modes, check by check.
+The installed OpenROAD accepts ``define_scene -mode`` and ``read_sdc -mode``,
+but a trial on the first pass's tree database stopped on an assertion in the
+parasitics estimate when the scenes came after the wire settings, and with
+the scenes first the ``func`` scenes timed no path at all. The one change the
+review of the single view brought is that the flow now gives ``scan_en`` and
+``test_mode`` the whole cycle: with the ``func`` budget of 448 ps, a trial of
+the new tree read 33.7 ps of setup on the scan enable path at global route,
+which no sign-off mode times.
+
+ECO round
+---------
+
+``runs/eco.rst`` traces DRT-1231 to a kept wire that ended on a
+global-route grid line inside a pin. The round now clears every signal wire
+and routes again from the kept guides, and fails if the router stops or
+leaves a violation. On the first pass it took FF hold from -1.46 ps to
++0.59 ps (sign-off). ``make signoff`` now runs it and judges ``7_eco``.
+
+Own checks and DRC
+------------------
+
+The IR check's bad input now removes every rail stack in a 48 um band and
+fails on the drop with the grid connected (``runs/power.rst``). The router's
+515 checker markers all lie on the checker's own tile lines and none is
+real, and sign-off's DRC passed two more window draws (``runs/drc.rst``).
+
+Buffers
+-------
+
+``make buffer_report`` counts the buffers of a layout by the names that each
+tool gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - first pass
+     - candidate
+     - release run
+@BUFFER_ROWS@
+
+Slew repair during timing-driven placement is the largest class, and it
+serves the 75 ps limit at ``SS_EOL``. A placement that kept none of those buffers
+(``-keep_resize_below_overflow 0``) needed 12,303 buffers from
+``repair_design`` afterwards, against 9,382 in all with them kept, and
+ended at -770 ps of setup against +75 ps, so the placer's buffers stay. The
+repair margins are 10% under the limit at placement and 15% at global route,
+which the extraction shows to be needed. Hold buffers fell with the chain
+order and the new tree. The 912 tie cells are one per constant pin, most of
+them the unused set input of an asynchronous-reset flop.
+
+Not run
+-------
+
+Gate-level simulation of the cloned netlist ran only in sign-off's
+``gatesim`` check of the release run. The hold margin was measured on one
+candidate run only.
