@@ -13,13 +13,14 @@ macros. Being flat, its sign-off timing is its flat timing.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9aa43fa (the last commit that changed `rtl/`),
-and the outline derived from its scan-inserted netlist is fixed in
-`flow/floorplan.tcl` since commit 73a25c5: core 234.09 x 167.40 um
-(620 rows, 4,335 sites, 52.00% at 1.398:1), die 238.41 x 171.72 um,
-40,940 um2. A later RTL change needs a reason from a report, a review or a
-failing test, and the floorplan stops when a netlist would derive another
-outline.
+The RTL was frozen at commit 9aa43fa, and the outline derived from its
+scan-inserted netlist is fixed in `flow/floorplan.tcl`: core 234.09 x
+167.40 um (620 rows, 4,335 sites, 1.398:1), die 238.41 x 171.72 um,
+40,940 um2. One change has been made since, at commit eaf852e, because a
+reset test failed on it: the APB bridge now returns zero read data with
+`pslverr`, as the interface requires. It added 3.0 um2 of cells, so the
+block starts at 52.01%. The floorplan stops when a netlist fills the outline
+to more than 0.1 point away from 52%.
 
 ## Status
 
@@ -88,14 +89,17 @@ counts as signed off.
 `build/` holds every generated file. Each stage reruns only when the content
 of its inputs changes. `make signoff` rebuilds everything from a clean
 checkout: libraries, synthesis, scan, floorplan, power grid, placement,
-clock tree, routing, finishing with GDS, the hand-off views (GDS, abstract
-LEF, one Liberty model a corner, netlist, SPEF, SDC), then `signoff run
-signoff/gemlik_ct.toml` in both modes at every corner, the project's own
-checks (scan shift through every chain, four-state simulation, clock-tree
-transition, insertion and skew in both modes at `SS_EOL`, `TT` and `FF`,
-trunk layers, utilization and SLVT share, IR drop) and each own check's bad
-input. `make eco` runs the ECO round on the routed database; it is not part
-of `make signoff` while its detailed route stops with DRT-1231.
+clock tree with the scan chains reordered by leaf driver, routing, finishing
+with GDS, the ECO round (`7_eco`), and the hand-off views. It then runs
+`signoff run signoff/gemlik_ct.toml` (both modes at `SS_EOL`, `TT` and `FF`)
+and, beside it, the project's own checks (scan shift through every chain,
+four-state simulation, clock transition, insertion and skew in both modes
+at every corner, trunk layers, utilization and SLVT share, IR drop with the
+bump plan), each own check's bad input, the read-back of the views and the
+buffer report. The timing reports (`make reports`) and the workload power
+(`make power`) follow, since they read sign-off's parasitics.
+`FINAL_STAGE=6_final` judges the layout without the ECO round. The views
+and the chip team's notes are described in the Gemlik-CT integration notes.
 
 ## Tests
 
@@ -103,5 +107,6 @@ The test command is `bash tests/ci.sh` (CI runs it through `.ci/run`). It runs
 the reference model's tests, `signoff run signoff/gemlik_ct.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the
 floorplan and scan check and its bad input, the early sign-off checks on the
-placed database and the four-state simulation, and closes with a count of
-passed and failed steps.
+placed database, the four-state simulation and the reset runs from random
+and all-ones start states, and closes with a count of passed and failed
+steps.
