@@ -134,3 +134,23 @@ whose scripts and RTL the run used.
      - 0 (router), 560 (checker), sign-off routing not run
      - not measured
      - ``eco.rst``
+   * - candidate: reordered chains, 10 ps hold margin, scan enable root, old tree
+     - 1de116c
+     - 6_final, views
+     - +111.5
+     - 0
+     - +4.36 at FF (flow extraction)
+     - 0
+     - 0 (router)
+     - 
+     - ``closure.rst``
+   * - tree trials with the reordered chains (12 and 10 registers a clone)
+     - 302c129, 0e19d31
+     - global route
+     - 0
+     - 0
+     - 0
+     - 
+     - not routed
+     - 
+     - ``closure.rst``

@@ -2,9 +2,9 @@ include = "signoff/gemlik_ct.limits.toml"
 design = "design.json"
 patience = 4
 
-# The ECO round's database by default; -D stage=6_final judges the one before it
+# The final database by default; -D stage=7_eco judges the ECO round's
 [vars]
-stage = "7_eco"
+stage = "6_final"
 
 [files]
 synth = "build/gemlik_ct/1_synth.v"
