@@ -8,9 +8,9 @@ layers. This record takes each class at its cause, in the stage that makes
 it. The trials were judged at the tree stage or at global route on copies of
 a placement, and one candidate run (commit 1de116c, ``cand3`` below) took the
 scan and routing changes through to a routed layout with the first pass's
-clock tree. The release run at commit @REL_COMMIT@ took everything together
-(``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout, record
-``runs/release.rst``).
+clock tree. The release run took everything together: ``make signoff
+FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 394a7b6 (record ``runs/release.rst``).
 
 Clock tree
 ----------
@@ -124,25 +124,44 @@ placement script now puts a BUFx12f at the centre of the tree tops, so the
 port net has one load and the root net short wires.
 
 The other pins were data nets that the global-route estimate passed and the
-extraction put over the limit, by up to 8 ps on the first pass and up to
-11.5 ps on the candidate run (48 pins). They are read on the extracted layout
-in the ECO round, which repairs slew 30% under the limit, routes every net
-again, extracts the new routes and moves the driver of each net still over
-the limit to the SLVT cell of the same footprint. On the first pass's round
-that step took the pins over the limit from 19 to 13, with no new placement
-or route.
+extraction put over the limit, by up to 8 ps on the first pass, 11.5 ps on
+the candidate run (48 pins) and 12.7 ps on the release layout (46 pins).
+They were taken to the ECO round, which reads the extracted layout. On the
+first pass's layout a round at 20% under the limit routed clean and left 19
+other pins over (``runs/eco.rst``). For the release the round repaired 30%
+under the limit, extracted its new routes and moved the driver of each net
+still over the limit to the SLVT cell of the same footprint. It changed
+3,016 cells, routed clean, and left more pins over the limit than before it:
+
+.. code-block:: text
+
+   [INFO FLW-0102] 3016 cells added, resized or moved; wires of 57544 nets cleared
+   [INFO FLW-0103] ECO detailed route: 0 violations left, in 7_eco_drc.rpt
+   [INFO FLW-0112] pass 1: 173 pins over the slew limit
+   [INFO FLW-0112] pass 2: 146 pins over the slew limit
+   [INFO FLW-0114] 25 drivers moved to SLVT; 146 pins still over the slew limit
+
+Of the 146, 57 are enable pins of the table's cloned clock gates (write,
+capacity and background write), which were within the limit before the
+round, and 51 sit on repair buffers (34 of the round's long-wire buffers such as
+``wire33177``), which were sized with no parasitics on their nets (EST-0027)
+and then routed. The release therefore judges ``6_final``, and
+data transition stays open after three attempts (the routing stage's second
+repair, the ECO at 20% and the ECO at 30% with the SLVT step).
 
 .. list-table::
    :header-rows: 1
 
    * - figure (``SS_EOL``)
      - first pass
-     - candidate, before an ECO
-     - release run
+     - candidate
+     - release, ``6_final``
+     - release, ``7_eco``
    * - pins over 75 ps
-     - 19, worst 96.9 ps
-     - 48, worst 86.5 ps
+     - 19, worst 96.9 ps (sign-off)
+     - 48, worst 86.5 ps (flow extraction)
      - @REL_SLEW@
+     - 146 (the round's own extraction)
 
 The flow's timing view
 ----------------------
@@ -165,7 +184,11 @@ ECO round
 global-route grid line inside a pin. The round now clears every signal wire
 and routes again from the kept guides, and fails if the router stops or
 leaves a violation. On the first pass it took FF hold from -1.46 ps to
-+0.59 ps (sign-off). ``make signoff`` now runs it and judges ``7_eco``.
++0.59 ps (sign-off). On the release layout it routed clean as well, but it
+made data transition worse (above), so ``make eco`` stays a stage of its
+own and ``make signoff`` judges ``6_final`` (``FINAL_STAGE``). What the round
+needs is parasitics for the nets it creates before it sizes them, or a
+second round on the extracted result, and neither was tried.
 
 Own checks and DRC
 ------------------
