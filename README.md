@@ -9,7 +9,7 @@ three cycles (297.6 Mpps) at 892.86 MHz on ASAP7, closed at end-of-life
 timing. The block is one flat level, `gemlik_ct`, with ten 256x128 SRAM
 macros. Being flat, its sign-off timing is its flat timing.
 
-![Routed layout, M4 to M7](runs/images/full_pass.png)
+![Placed cells by unit, macros and clock trunk](runs/images/layout_units.png)
 
 ## RTL freeze
 
@@ -24,42 +24,46 @@ to more than 0.1 point away from 52%.
 
 ## Status
 
-The block is **not signed off**. The figures below come from the first full
-pass (`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of
-commit 095e9de, recorded in `runs/full_pass.rst`), unless another run is
-named. Open items stand in `signoff/pending`.
+Release 1.0 is commit 394a7b6 (tag `v1.0`). It is **not signed off**. Its
+release run was `make signoff FINAL_STAGE=6_final THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of that commit, recorded in
+`runs/release.rst`, and every figure below comes from it unless marked.
+The signoff command gave SIGNOFF OPEN (25 checks passed, `slack` and
+`electrical` open), and `signoff run signoff/gemlik_ct.toml -D
+stage=6_final --release` gave @RELEASE_VERDICT@. The open items with their
+figures and causes stand in `signoff/pending`. At that commit `make signoff`
+judged the ECO round's database by default; the round made data transition
+worse, so the release judged `6_final`, and `FINAL_STAGE` now defaults to it.
 
 | target | specification | measured | met |
 |---|---|---|---|
-| `signoff run` (every check, both modes, `SS_EOL`, `TT`, `FF`) | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, `slack` and `electrical` failed | no |
-| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +111.8 ps, TNS 0 (sign-off) | yes |
-| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` met; `FF` -1.46 ps on 3 of 16,996 endpoints, TNS -3.2 ps (sign-off) | no |
-| data transition | 75 ps | 19 pins over at `SS_EOL`, worst 96.9 ps on the scan enable's root (sign-off) | no |
-| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 375.4, 280.3, 243.8 ps (own check) | no |
-| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 65.9, 50.9, 45.8 ps (own check) | yes |
-| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 50.3 ps at 5 pins, 41.0, 40.3 ps (own check) | no |
-| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 135 of 1,046 nets, 630 um on M1 to M5 (own check) | no |
-| routing, shorts and opens, LVS, GDS | clean | 0 router violations, 0 overflow; sign-off `routing`, `lvs`, `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
+| `signoff run` (every check, both modes, `SS_EOL`, `TT`, `FF`) | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, `slack` and `electrical` open | no |
+| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +21.2 ps in `func`, +905.5 ps in `shift` (sign-off) | yes |
+| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` +30.0 ps; `FF` -3.1 ps on 7 of 17,669 endpoints, all from a `scan_in` port to the head of its chain, 14.3 ps in all (sign-off) | no |
+| data transition | 75 ps | 46 pins over at `SS_EOL`, worst 87.7 ps, mostly the table's background-write data (sign-off) | no |
+| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 287.5, 220.3, 196.0 ps (own check) | yes |
+| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 51.9, 43.7, 41.2 ps (own check) | yes |
+| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 41.7, 38.5, 38.8 ps (own check) | yes |
+| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 14.9 um and 35 vias on 12 of 187 trunk nets (own check) | no |
+| routing, shorts and opens, LVS, GDS | clean | 0 router violations, 0 overflow; sign-off `routing`, `lvs` and `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
 | antennas | none | the kit has no antenna rules (sign-off N/A) | n/a |
-| static IR drop per rail | 2% | VDD 1.50%, VSS 1.60% with the bump plan (own check); 0.12% from sign-off, fed over every M9 strap | yes |
-| SLVT share | at most 25% of cells | 3.38% of cells, 4.98% of cell area (own check) | yes |
-| outline | 1.4:1 at 52% | core 234.09 x 167.40 um, die 40,940 um2, 57.04% after routing | yes |
-| cells | about 50,000 instances routed | 39,271 at synthesis, 58,503 placed standard cells with taps and buffers (FIFO_DEPTH 8) | see below |
+| static IR drop per rail | 2% | VDD 1.61%, VSS 1.59% with the bump plan (own check); 0.25% from sign-off, fed over every M9 strap | yes |
+| SLVT share | at most 25% of cells | 2.58% of cells, 4.54% of cell area (own check) | yes |
+| outline | 1.4:1 at 52%, die at most 40,940 um2 | core 234.09 x 167.40 um, die 40,940 um2 (sign-off goal met), 56.52% after routing | yes |
+| cells | about 50,000 instances routed | 39,184 at synthesis, 55,897 placed standard cells with taps and buffers (FIFO_DEPTH 8) | see below |
 | sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
 | function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass; lines 100%, branches 99.7%; mutants 29 of 30 and 19 of 20 | yes |
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
+| hand-off views read back | every view reads, models match the flat timing | @VIEWS_ROW@ | @VIEWS_MET@ |
 
-The routed block holds 58,503 standard cells (24,892 logic, 8,274 flops,
-23,445 buffers, among them 6,620 hold buffers from the tree stage and 392 from global route, 1,892
-clock cells), more than the plan's 50,000 because of the hold buffers on the
-scan shift paths. FIFO_DEPTH stays at 8: the cell count is an estimate and
-the layout fits the frozen outline at 57%.
+The routed block holds 55,897 standard cells (24,921 logic, 8,274 flops,
+21,676 buffers, 1,026 clock cells, 5,145 taps), more than the plan's
+50,000, mostly buffers for the 75 ps transition limit and for hold.
+FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout fits
+the frozen outline at 56.5%. `make buffer_report` gives the buffers by
+origin, and `runs/closure.rst` compares them with the first full pass.
 
-Five of the six own checks were seen to fail on their bad inputs in the
-same run. The IR check's bad input stopped on grid connectivity instead of
-on the drop with the new grid, and stays open. The ECO round (`make eco`) that should take the last hold, slew and clock
-transition misses stops in detailed routing with DRT-1231, so `make
-signoff` judges the database before it.
+@CASES_PARAGRAPH@
 
 ## Layout of the repository
 
