@@ -43,27 +43,27 @@ run's placement, with the chains reordered.
      - 375.4 ps
      - 299.4 ps
      - 295.9 ps
-     - @REL_INSERTION@
+     - 287.5 ps
    * - skew
      - 65.9 ps
      - 45.6 ps
      - 43.7 ps
-     - @REL_SKEW@
+     - 51.9 ps
    * - worst clock transition
      - 50.3 ps (5 pins over 45 ps)
      - 42.8 ps
      - 39.8 ps
-     - @REL_CLOCK_SLEW@
+     - 41.7 ps (0 pins over 45 ps)
    * - trunk wire below M6 beyond pin access
      - 630 um on 135 nets
      - no guide box below M6 away from pins
      - no guide box below M6 away from pins
-     - @REL_TRUNK@
+     - 14.9 um and 35 vias on 12 of 187 nets
    * - clock gates and clock buffers of ``clk``
      - 49 and 1,815
      - 560 and 309
      - 
-     - @REL_CLOCK_CELLS@
+     - ICG cells and clock buffers counted with the registers and buffers (own check: 1,026 clock cells)
 
 Scan chains and hold
 --------------------
@@ -107,11 +107,11 @@ hold. The margin is now 10 ps, and the worst of those endpoints ended at
    * - hold buffers, tree stage and global route
      - 6,620 and 392
      - 3,831 and 1,193
-     - @REL_HOLD_BUFFERS@
+     - 4,237 and 751
    * - hold at FF, worst (sign-off, or the flow's extraction for the candidate)
      - -1.46 ps on 3 endpoints
      - +4.36 ps
-     - @REL_HOLD_FF@
+     - -3.1 ps on 7 endpoints, every one a ``scan_in`` port into the head of its chain (sign-off)
 
 Data transition
 ---------------
@@ -160,7 +160,7 @@ repair, the ECO at 20% and the ECO at 30% with the SLVT step).
    * - pins over 75 ps
      - 19, worst 96.9 ps (sign-off)
      - 48, worst 86.5 ps (flow extraction)
-     - @REL_SLEW@
+     - 46, worst 87.7 ps (sign-off)
      - 146 (the round's own extraction)
 
 The flow's timing view
@@ -211,7 +211,50 @@ tool gives them.
      - first pass
      - candidate
      - release run
-@BUFFER_ROWS@
+   * - slew repair during timing-driven placement
+     - 7,400
+     - 7,445
+     - 7,410
+   * - hold repair
+     - 7,012
+     - 5,024
+     - 4,988
+   * - repair_design, slew
+     - 1,763
+     - 1,674
+     - 1,860
+   * - repair_design, long wires
+     - 1,223
+     - 1,240
+     - 1,376
+   * - clock tree
+     - 1,334
+     - 1,336
+     - 351
+   * - scan enable trees
+     - 612
+     - 613
+     - 615
+   * - port buffers
+     - 479
+     - 478
+     - 478
+   * - setup, capacitance, fanout and other
+     - 25
+     - 24
+     - 15
+   * - all buffers
+     - 19,848
+     - 17,834
+     - 17,093
+   * - inverters
+     - 5,438
+     - 5,388
+     - 4,937
+   * - tie cells
+     - 912
+     - 912
+     - 912
 
 Slew repair during timing-driven placement is the largest class, and it
 serves the 75 ps limit at ``SS_EOL``. A placement that kept none of those buffers

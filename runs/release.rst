@@ -26,7 +26,7 @@ Verdicts
 .. code-block:: text
 
    SIGNOFF OPEN gemlik_ct (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   @RELEASE_LINE@
+   SIGNOFF FAIL gemlik_ct (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 ``lock`` is not applicable in a clean checkout, which has no copy of the
 sign-off limits beside it. The limits file in ``signoff/`` is the locked
@@ -126,7 +126,57 @@ Figures
 Own checks and bad inputs
 -------------------------
 
-@OWN_CHECKS@
+Scan shift passed on all eight chains (seven of 1,170 ``clk`` cells and
+one of 84 ``pclk`` cells, in the order that the tree stage left them), and
+so did the four-state simulation, the clock checks in both modes at every
+corner, the utilization and Vt figures and the IR check. The trunk check
+failed (14.9 um below M6), and the read-back of the views failed on 53 of
+56 comparisons of the Liberty models with the flat timing. The bad inputs
+of the scan shift, four-state, trunk, figures and IR checks failed them as
+they must. The clock checks passed their bad input, a BUFx2 in place of the
+root buffer, because the root of the rebuilt tree only feeds the rise
+buffer beside it. Moving all 999 clock buffers and gates to LVT read
+331.7 ps and 42.2 ps on the release layout, still inside the limits, so
+``case_clocks`` stays open.
+
+.. code-block:: text
+
+   scan_shift: PASS
+   clock_checks: PASS func SS_EOL     (287.5 ps insertion, 51.9 ps skew, 41.7 ps transition)
+   trunk_report: FAIL 14.92 um and 35 vias below M6 beyond pin access on 12 of 187 nets
+   design_figures: PASS               (SLVT 2.58% of cells, utilization 56.52%)
+   ir_drop: PASS                      (VDD 1.61%, VSS 1.59%)
+   check_views: FAIL, 53 items
+   clocks: the check passed its bad input
+
+``make power`` on the release database with sign-off's parasitics and the
+bench's sustained workload (297.6 Mpps) gave these figures, where the
+macro row rests on the macro's typical-only view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - ``TT``
+     - ``SS_EOL``
+   * - sequential
+     - 4.16
+     - 3.57
+   * - combinational
+     - 11.15
+     - 9.51
+   * - clock
+     - 5.82
+     - 5.66
+   * - macros (estimate)
+     - 25.38
+     - 25.38
+   * - total
+     - 46.52
+     - 44.12
+
+The IR check with the same activity and 3 mW in every macro read
+@WORKLOAD_IR@.
 
 Not run
 -------

@@ -30,7 +30,8 @@ SIGNOFF_ARGS=--record` on a clean checkout of that commit, recorded in
 `runs/release.rst`, and every figure below comes from it unless marked.
 The signoff command gave SIGNOFF OPEN (25 checks passed, `slack` and
 `electrical` open), and `signoff run signoff/gemlik_ct.toml -D
-stage=6_final --release` gave @RELEASE_VERDICT@. The open items with their
+stage=6_final --release` gave SIGNOFF FAIL (26 passed; `slack` and
+`electrical` failed, since the release bars allow nothing open). The open items with their
 figures and causes stand in `signoff/pending`. At that commit `make signoff`
 judged the ECO round's database by default; the round made data transition
 worse, so the release judged `6_final`, and `FINAL_STAGE` now defaults to it.
@@ -54,7 +55,7 @@ worse, so the release judged `6_final`, and `FINAL_STAGE` now defaults to it.
 | sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
 | function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass; lines 100%, branches 99.7%; mutants 29 of 30 and 19 of 20 | yes |
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
-| hand-off views read back | every view reads, models match the flat timing | @VIEWS_ROW@ | @VIEWS_MET@ |
+| hand-off views read back | every view reads, models match the flat timing | every view reads back; the Liberty models are optimistic at 53 of 56 port comparisons, up to 310 ps in output hold (own check) | no |
 
 The routed block holds 55,897 standard cells (24,921 logic, 8,274 flops,
 21,676 buffers, 1,026 clock cells, 5,145 taps), more than the plan's
@@ -63,7 +64,14 @@ FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout fits
 the frozen outline at 56.5%. `make buffer_report` gives the buffers by
 origin, and `runs/closure.rst` compares them with the first full pass.
 
-@CASES_PARAGRAPH@
+In the release run, five of the six own checks failed on their bad inputs as
+they must. The clock checks passed theirs, since the rebuilt tree has room
+for a weak root, and stay open in `signoff/pending` with the other misses.
+Power from the bench's sustained workload (`make power`, release database
+and sign-off's parasitics) is 46.5 mW at `TT` and 44.1 mW at `SS_EOL`, of
+which 25.4 mW is the ten macros, an estimate from their typical-only view.
+With that activity and 3 mW in every macro, the own IR check read 0.40% on
+VDD (`runs/release.rst` has both rails).
 
 ## Layout of the repository
 
