@@ -10,10 +10,13 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is not signed off yet. Unless a table says otherwise, every figure
-here comes from the first full pass, run at commit 095e9de and described in
-the run record First full pass. The figures will be refreshed from the
-final run. A figure that no run has produced is marked as not available.
+The block is not signed off yet. The notes are being brought to the release
+run, ``make signoff FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on
+a clean checkout of commit 394a7b6. Every table and paragraph with figures
+names its run: the release run, or the first full pass (commit 095e9de,
+described in the run record First full pass) where the release run's files
+were not yet read. A figure that no run has produced is marked as not
+available.
 
 Outline and pins
 ----------------
@@ -22,7 +25,8 @@ The origin is the southwest corner of the die, and every instance keeps the
 same pin map, since the eight are copies of one abstract. Signal pins are at
 the die edge on M4 (west and east), M5 (north) and M7 (south). The table
 below is written from the abstract by ``doc/pin_map.py``, so it matches the
-layout and not a plan. After a new run, ``python3 doc/pin_map.py
+layout and not a plan. The release run's abstract is byte for byte the
+first full pass's. After a new run, ``python3 doc/pin_map.py
 build/gemlik_ct/views/gemlik_ct.lef --source "..."`` writes it again, with
 the run named in ``--source``.
 
@@ -70,7 +74,7 @@ mean insertion delay below. The earliest and latest sinks show the spread
 inside the block, and the timing model carries its own minimum and maximum
 clock tree paths.
 
-.. list-table:: Insertion delay from the clock pin, first full pass (ps)
+.. list-table:: Insertion delay from the clock pin, first full pass except where marked (ps)
    :header-rows: 1
 
    * - corner
@@ -82,28 +86,28 @@ clock tree paths.
    * - ``SS_EOL``
      - 323.0
      - 309.5, 375.4
-     - 276.5, 348.7
+     - 206.6, 265.0 (release run)
      - 105.3
      - 102.0, 116.4
    * - ``TT``
      - 241.2
      - 229.4, 280.3
-     - not available, no ``TT`` model was written in this pass
+     - 156.1, 204.3 (release run)
      - 74.7
      - 72.1, 82.4
    * - ``FF``
      - 209.9
      - 198.0, 243.8
-     - 178.5, 228.1
+     - 137.6, 182.6 (release run)
      - 62.3
      - 60.2, 68.7
 
 The mean figures are sign-off's clock arrival over the registers of each
 clock. The earliest and latest sinks come from the project's clock check on
 its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
-are the same in both modes. The timing model figures differ from both, and
-the difference has not been looked into yet. The latest ``clk`` sink at
-``SS_EOL`` is 375.4 ps against the specification's 350 ps, which is an open
+are the same in both modes. The timing model figures come from the release
+run's tree and cannot be compared with the first full pass's other figures.
+The latest ``clk`` sink at ``SS_EOL`` is 375.4 ps against the specification's 350 ps, which is an open
 item. The registers that face the ports are closer together. At ``SS_EOL``
 sign-off found all 2,797 of them within 11.7 ps of the mean (the furthest at
 334.7 ps, ``u_ingress1.g_entry[1].data[63]_reg``), inside its 56 ps limit.
@@ -112,8 +116,9 @@ The tree was built and signed off with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
 (sign-off timing report, first full pass). A slower edge at the pin adds to
 the insertion delay and to the transitions in the tree, which are already
-over the 45 ps limit at five pins. The pin loads the spine with 2.58 fF at
-``SS_EOL`` and 3.08 fF at ``FF`` (timing models, first full pass).
+over the 45 ps limit at five pins. The pin loads the spine with 2.59 fF at
+``SS_EOL``, 2.78 fF at ``TT`` and 3.08 fF at ``FF`` (timing models, release
+run).
 
 Port budgets
 ------------
@@ -238,12 +243,18 @@ the 256 cycles of the clear pass and the two synchronizer stages.
 Scan
 ----
 
-The block has eight scan chains, stitched after placement. They hold all
-8,274 flops of the block (sign-off's register count), and no chain crosses
-clocks. The chain list of the build (``scan_chains.txt``) gives the order,
-clock and polarity of every cell.
+The block has eight scan chains. They are stitched after placement and
+reordered once the clock tree is built, so that registers under one leaf
+driver follow each other. Each chain keeps its cells and its first and last
+cell through the reordering. The chains hold all 8,274 flops
+of the block, and no chain crosses clocks. The reordered chain list of the
+build (``4_cts_scan_chains.txt``) gives the order, clock and polarity of
+every cell. In the release run's netlist view (``gemlik_ct.v``) each
+``scan_in`` pin reaches the first cell of its chain, each cell's output the
+next cell's scan input and the last cell ``scan_out``, in the order of that
+list and through buffers only.
 
-.. list-table:: Scan chains, first full pass
+.. list-table:: Scan chains, release run
    :header-rows: 1
 
    * - chain
@@ -438,66 +449,65 @@ limit assumes.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/gemlik_ct/views/``.
-They come from the final database, ``6_final``, or from ``7_eco`` if the ECO
-round becomes the final stage (``VIEWS_FROM=7_eco``). ``manifest.txt``
-beside the views lists each file with its source database, the commit that
-made it and its md5, and the Status section of the README names the same
-commit.
+``make views`` writes the hand-off views into ``build/gemlik_ct/views/``
+from the database that ``FINAL_STAGE`` names, which is the ECO round's
+``7_eco`` unless the run sets another. The release run set
+``FINAL_STAGE=6_final``, so its views come from the finishing stage's
+database, ``6_final``. ``manifest.txt`` beside the views lists each file with
+its source database, the commit that made it and its md5. For the release
+run it names ``6_final.odb`` and commit 394a7b6 for every file:
 
-.. list-table::
+.. list-table:: Hand-off views, release run (commit 394a7b6)
    :header-rows: 1
 
    * - view
      - file
      - source database
-     - first full pass (095e9de, from ``6_final``)
+     - md5
    * - layout
      - ``gemlik_ct.gds``
-     - ``6_final``
-     - streamed by the finishing stage as ``6_final.gds``, not yet copied
-       into the views
+     - ``6_final``, as streamed by the finishing stage
+     - ``c3d3d28aaf26abca40e0dd3a73b6931e``
    * - abstract
      - ``gemlik_ct.lef``
      - ``6_final``
-     - written
+     - ``4dc54b6049bee26f17dd339b7697c141``
    * - timing model, ``SS_EOL``
      - ``gemlik_ct_SS_EOL.lib``
      - ``6_final`` with its SPEF
-     - written
+     - ``fcf8d752144598b194da7e69509badcf``
    * - timing model, ``TT``
      - ``gemlik_ct_TT.lib``
      - ``6_final`` with its SPEF
-     - not written, the ``TT`` model came with a later commit (bf81d59)
+     - ``6109a48b1317c583a01e88f8895399eb``
    * - timing model, ``FF``
      - ``gemlik_ct_FF.lib``
      - ``6_final`` with its SPEF
-     - written
+     - ``bba6e5c995d8e5b5fbbe0f8b969184eb``
    * - netlist without supply pins
      - ``gemlik_ct.v``
      - ``6_final``
-     - written
+     - ``ca343d07efdcc69b7c6a094227302f96``
    * - netlist with supply pins
      - ``gemlik_ct_pg.v``
      - ``6_final``
-     - not written
+     - ``9944834eb734c984fc45dd1fac2f734e``
    * - parasitics, ``SS_EOL``, ``TT``, ``FF``
      - ``gemlik_ct_SS_EOL.spef``, ``gemlik_ct_TT.spef``,
        ``gemlik_ct_FF.spef``
      - ``6_final``
-     - ``SS_EOL`` and ``FF`` written, ``TT`` not
+     - ``d4c4f0158fe118677c5638038294ce09`` (all three)
    * - constraints, ``func``
      - ``gemlik_ct_func.sdc``
      - ``6_final``
-     - written as one ``gemlik_ct.sdc`` of the ``func`` mode
+     - ``982a212580e91f7d34127f4b977326d3``
    * - constraints, ``shift``
      - ``gemlik_ct_shift.sdc``
      - ``6_final``
-     - not written
-   * - manifest
-     - ``manifest.txt``
-     - all of the above
-     - not written
+     - ``b1112eb07a36ebe4461f2d5209c4e88e``
+
+The abstract has the same md5 as the first full pass's, since neither the
+outline nor any pin changed. Every other view differs from that pass's.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same parasitics under each corner's name. The timing models were written
