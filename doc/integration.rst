@@ -65,16 +65,22 @@ The two clocks are asynchronous. Every signal between them passes a
 synchronizer or is held by the bridge's four-phase handshake, so the chip
 needs no phase relation between them.
 
-The block builds its own clock tree from the ``clk`` pin. The chip's clock
-spine must deliver ``clk`` to each instance's pin early enough that the
-block's registers see the edge at the same time as the chip's registers
-that exchange data with it, because the port budgets count from the mean
-arrival at the block's registers. The spine therefore balances against the
-mean insertion delay below. The earliest and latest sinks show the spread
-inside the block, and the timing model carries its own minimum and maximum
-clock tree paths.
+The block builds its own clock tree from the ``clk`` pin. Every clock gate
+is cloned so that each copy drives its registers directly, and registers
+without a gate hang on free buffers at the same level. In the release run
+the tree stage placed 49 clock gates with 621 clones and 131 free buffers as
+leaf drivers. The tree is described in the Gemlik-CT specification
+(Clocking).
 
-.. list-table:: Insertion delay from the clock pin, first full pass except where marked (ps)
+The chip's clock spine must deliver ``clk`` to each instance's pin early
+enough that the block's registers see the edge at the same time as the
+chip's registers that exchange data with it, because the port budgets count
+from the mean arrival at the block's registers. The spine therefore balances
+against the mean insertion delay below. The earliest and latest sinks show
+the spread inside the block, and the timing model carries its own minimum
+and maximum clock tree paths.
+
+.. list-table:: Insertion delay from the clock pin, release run except where marked (ps)
    :header-rows: 1
 
    * - corner
@@ -84,41 +90,43 @@ clock tree paths.
      - ``pclk`` mean at the registers (sign-off)
      - ``pclk`` earliest and latest sink (own check)
    * - ``SS_EOL``
-     - 323.0
-     - 309.5, 375.4
-     - 206.6, 265.0 (release run)
-     - 105.3
-     - 102.0, 116.4
+     - 323.0 (first full pass)
+     - 235.6, 287.5
+     - 206.6, 265.0
+     - 105.3 (first full pass)
+     - 108.2, 110.7
    * - ``TT``
-     - 241.2
-     - 229.4, 280.3
-     - 156.1, 204.3 (release run)
-     - 74.7
-     - 72.1, 82.4
+     - 241.2 (first full pass)
+     - 176.6, 220.3
+     - 156.1, 204.3
+     - 74.7 (first full pass)
+     - 76.2, 78.7
    * - ``FF``
-     - 209.9
-     - 198.0, 243.8
-     - 137.6, 182.6 (release run)
-     - 62.3
-     - 60.2, 68.7
+     - 209.9 (first full pass)
+     - 154.7, 196.0
+     - 137.6, 182.6
+     - 62.3 (first full pass)
+     - 62.9, 65.7
 
 The mean figures are sign-off's clock arrival over the registers of each
 clock. The earliest and latest sinks come from the project's clock check on
 its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
-are the same in both modes. The timing model figures come from the release
-run's tree and cannot be compared with the first full pass's other figures.
-The latest ``clk`` sink at ``SS_EOL`` is 375.4 ps against the specification's 350 ps, which is an open
-item. The registers that face the ports are closer together. At ``SS_EOL``
-sign-off found all 2,797 of them within 11.7 ps of the mean (the furthest at
-334.7 ps, ``u_ingress1.g_entry[1].data[63]_reg``), inside its 56 ps limit.
+are the same in both modes. The timing model's clock tree paths are 13 to
+29 ps shorter than the own check's earliest and latest sinks at every
+corner, and the difference has not been traced. The latest ``clk`` sink at
+``SS_EOL`` is 287.5 ps (``u_counters.add_word[96]_reg``), inside the
+specification's 350 ps, and the spread over every sink is 51.9 ps against its
+80 ps. In the first full pass sign-off found all 2,797
+registers that face the ports within 11.7 ps of the mean at ``SS_EOL``,
+inside its 56 ps limit. The release run's figure has not been read yet.
 
-The tree was built and signed off with ``clk`` driven by a
+The tree was built and timed with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
-(sign-off timing report, first full pass). A slower edge at the pin adds to
-the insertion delay and to the transitions in the tree, which are already
-over the 45 ps limit at five pins. The pin loads the spine with 2.59 fF at
-``SS_EOL``, 2.78 fF at ``TT`` and 3.08 fF at ``FF`` (timing models, release
-run).
+(sign-off timing report, release run). A slower edge at the pin adds to the
+insertion delay and to the transitions in the tree, whose worst is 41.7 ps
+at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the spine
+with 2.59 fF at ``SS_EOL``, 2.78 fF at ``TT`` and 3.08 fF at ``FF`` (timing
+models).
 
 Port budgets
 ------------
