@@ -308,7 +308,8 @@ cell. Every chain has an even number of cells, so a bit leaves a chain with
 the polarity it entered with. Loading every chain takes 1,170 ``clk``
 cycles, and chain 7 takes 84 ``pclk`` cycles. The two clocks may shift
 together or one at a time. The project's shift check passed on every chain
-in the first full pass, with each clock alone and with both together.
+in the release run, on the netlist of ``6_final`` with the reordered chain
+list, with each clock alone and with both together.
 
 Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_en`` at
 0 with ``test_mode`` at 1) has not been timed at any frequency.
@@ -354,7 +355,7 @@ their own width (238.41 um) do not. Any other placement, or a coarser
 array, must be analysed again. The chip's own grid above M9 and the bumps'
 resistance are in neither analysis.
 
-.. list-table:: Static IR drop, first full pass (limit 2% per rail)
+.. list-table:: Static IR drop (limit 2% per rail)
    :header-rows: 1
 
    * - analysis
@@ -363,24 +364,31 @@ resistance are in neither analysis.
      - load
      - ``VDD``
      - ``VSS``
-   * - own check
+   * - own check, release run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - cells at an activity of 0.1 on every input, propagated, and 3 mW
        in every macro
-     - 1.50% (9.46 mV)
-     - 1.60% (10.10 mV)
-   * - sign-off
+     - 1.61% (10.10 mV)
+     - 1.59% (9.99 mV)
+   * - own check with the workload, release run
+     - the bump array above
+     - ``SS_EOL``, 0.63 V
+     - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
+       in every macro
+     - not written yet
+     - not written yet
+   * - sign-off, first full pass
      - every M9 strap, ideal
      - ``TT``, 0.7 V
      - the workload run, 68.2 mW
      - 0.12% (0.84 mV)
      - 0.11% (0.78 mV)
 
-The own check is the one that follows the bump plan. It ran on parasitics
-estimated from placement. Its script reports 76.83 mW of cells and 30.00 mW
-of macros, while the solver reports 81.4 mW in all. The two have not been
-reconciled yet.
+The own check is the one that follows the bump plan. With the default
+activity it runs on parasitics estimated from placement. Its script then
+reports 79.03 mW of cells and 30.00 mW of macros, while the solver reports
+83.5 mW in all (release run). The two have not been reconciled yet.
 
 .. list-table:: Block power at TT, sign-off, first full pass (mW)
    :header-rows: 1
