@@ -466,12 +466,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/gemlik_ct/views/``
-from the database that ``FINAL_STAGE`` names, which is the ECO round's
-``7_eco`` unless the run sets another. The release run set
-``FINAL_STAGE=6_final``, so its views come from the finishing stage's
-database, ``6_final``. ``manifest.txt`` beside the views lists each file with
-its source database, the commit that made it and its md5. For the release
-run it names ``6_final.odb`` and commit 394a7b6 for every file:
+from the database that ``FINAL_STAGE`` names. The release run judged
+``6_final``, the finishing stage's database, and not the ECO round's
+``7_eco``. The ECO round of the same build routed clean, but its own
+extraction left 146 pins over the 75 ps transition limit, where sign-off
+found 46 on ``6_final``. ``manifest.txt`` beside the views lists each file
+with its source database, the commit that made it and its md5. For the
+release run it names ``6_final.odb`` and commit 394a7b6 for every file:
 
 .. list-table:: Hand-off views, release run (commit 394a7b6)
    :header-rows: 1
