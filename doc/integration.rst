@@ -10,13 +10,14 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is not signed off yet. The notes are being brought to the release
-run, ``make signoff FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on
-a clean checkout of commit 394a7b6. Every table and paragraph with figures
-names its run: the release run, or the first full pass (commit 095e9de,
-described in the run record First full pass) where the release run's files
-were not yet read. A figure that no run has produced is marked as not
-available.
+The block is not signed off. The figures here come from the release run,
+``make signoff FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 394a7b6, which judged the finishing stage's
+database ``6_final``. Sign-off returned SIGNOFF OPEN on it, with 25 checks
+passed and ``slack`` and ``electrical`` open (see Open items below). A figure
+that still comes from the first full pass (commit 095e9de, described in the
+run record First full pass) says so, and a figure that no run has produced
+is marked as not available.
 
 Outline and pins
 ----------------
@@ -80,7 +81,7 @@ against the mean insertion delay below. The earliest and latest sinks show
 the spread inside the block, and the timing model carries its own minimum
 and maximum clock tree paths.
 
-.. list-table:: Insertion delay from the clock pin, release run except where marked (ps)
+.. list-table:: Insertion delay from the clock pin, release run (ps)
    :header-rows: 1
 
    * - corner
@@ -90,22 +91,22 @@ and maximum clock tree paths.
      - ``pclk`` mean at the registers (sign-off)
      - ``pclk`` earliest and latest sink (own check)
    * - ``SS_EOL``
-     - 323.0 (first full pass)
+     - 243.8
      - 235.6, 287.5
      - 206.6, 265.0
-     - 105.3 (first full pass)
+     - 101.0
      - 108.2, 110.7
    * - ``TT``
-     - 241.2 (first full pass)
+     - 184.1
      - 176.6, 220.3
      - 156.1, 204.3
-     - 74.7 (first full pass)
+     - 71.8
      - 76.2, 78.7
    * - ``FF``
-     - 209.9 (first full pass)
+     - 162.1
      - 154.7, 196.0
      - 137.6, 182.6
-     - 62.3 (first full pass)
+     - 60.0
      - 62.9, 65.7
 
 The mean figures are sign-off's clock arrival over the registers of each
@@ -116,9 +117,9 @@ are the same in both modes. The timing model's clock tree paths are 13 to
 corner, and the difference has not been traced. The latest ``clk`` sink at
 ``SS_EOL`` is 287.5 ps (``u_counters.add_word[96]_reg``), inside the
 specification's 350 ps, and the spread over every sink is 51.9 ps against its
-80 ps. In the first full pass sign-off found all 2,797
-registers that face the ports within 11.7 ps of the mean at ``SS_EOL``,
-inside its 56 ps limit. The release run's figure has not been read yet.
+80 ps. The registers that face the ports are closer together. At ``SS_EOL``
+sign-off found all 2,797 of them within 15.1 ps of the mean (the furthest at
+228.7 ps, ``u_ingress0.stored[0]_reg``), inside its 56 ps limit.
 
 The tree was built and timed with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
@@ -184,10 +185,12 @@ of 0 means that a neighbour's output must not change before the clock
 reaches the block's registers, and that the block's outputs may change
 right after it.
 
-In the first full pass the worst input path kept 122.7 ps of setup slack
-(``in0_valid``) and the worst output path 111.8 ps (``in0_ready``) at
-``SS_EOL``, and the worst output hold slack was 104.9 ps (``alarm_data[34]``),
-all from sign-off.
+In the release run the worst input path kept 51.0 ps of setup slack
+(``in1_valid``) and the worst output path 130.7 ps (``in1_ready``) at
+``SS_EOL``. The worst output hold slack was 94.2 ps at ``SS_EOL``
+(``prdata[11]``) and 40.9 ps at ``FF`` (``prdata[31]``). Every input met hold
+at ``SS_EOL`` and ``TT``, and at ``FF`` seven ``scan_in`` paths miss it by up
+to 3.1 ps, which is an open item. All of these come from sign-off.
 
 The budgets assume the following of the neighbours and the chip:
 
@@ -378,43 +381,46 @@ resistance are in neither analysis.
        in every macro
      - not written yet
      - not written yet
-   * - sign-off, first full pass
+   * - sign-off, release run
      - every M9 strap, ideal
      - ``TT``, 0.7 V
-     - the workload run, 68.2 mW
-     - 0.12% (0.84 mV)
-     - 0.11% (0.78 mV)
+     - the workload run, 69.1 mW
+     - 0.25% (1.76 mV)
+     - 0.22% (1.54 mV)
 
 The own check is the one that follows the bump plan. With the default
 activity it runs on parasitics estimated from placement. Its script then
 reports 79.03 mW of cells and 30.00 mW of macros, while the solver reports
 83.5 mW in all (release run). The two have not been reconciled yet.
 
-.. list-table:: Block power at TT, sign-off, first full pass (mW)
+.. list-table:: Block power at TT, sign-off, release run (mW)
    :header-rows: 1
 
    * - group
      - power
    * - clock tree
-     - 4.56
+     - 5.58
    * - flops
      - 3.55
    * - other logic
-     - 4.71
-   * - ten SRAM macros
+     - 4.54
+   * - ten SRAM macros (estimate)
      - 55.40
-   * - block
-     - 68.22
-   * - eight instances
-     - 545.7
+   * - block (estimate)
+     - 69.07
+   * - eight instances (estimate)
+     - 552.6
 
 The activity is that of the testbench's workload run (131.1 us in ``func``
-mode, both clocks at their ``func`` periods), taken
-without cell delays, so glitch power is left out. Leakage is 1.46 mW of the
-block's figure. The macro figure is the sum of the 25.40 mW that the kit's
-typical view gives at this activity and the 3 mW for each macro that the
-sign-off configuration adds. Power at ``SS_EOL`` or ``FF`` with the
-workload's activity is not available.
+mode, both clocks at their ``func`` periods), taken without cell delays, so
+glitch power is left out. Leakage is 1.42 mW of the block's figure. The kit
+ships only a typical view of the SRAM macro, so the macro figure is an
+estimate. It is the typical view's power at this activity plus the 3 mW for
+each macro that the sign-off configuration adds, and the block's and the
+eight instances' figures are estimates too. The project's own power
+report by group at ``TT`` and ``SS_EOL`` (``make power``) had not been
+written by the release run when these notes were refreshed, and power at
+``FF`` with the workload's activity is not available.
 
 Floorplan keep-outs
 -------------------
@@ -534,8 +540,9 @@ driver is timed into each input.
 Open items
 ----------
 
-These are the open items of ``signoff/pending`` at commit 095e9de, with what
-each means for the chip. The figures are from the first full pass.
+These are the open items of ``signoff/pending`` on the main branch at commit
+576667f, with what each means for the chip. The figures are from the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -544,52 +551,40 @@ each means for the chip. The figures are from the first full pass.
      - figure
      - meaning for the chip
    * - hold at ``FF`` (sign-off)
-     - -1.46 ps on 3 of 16,996 endpoints, 3.2 ps in all, worst at
-       ``u_table.write_word[38]_reg/SI``, a shift path
-     - inside the block. The ECO round that repairs it stops in routing.
+     - -3.1 ps from ``scan_in[5]`` to
+       ``g_hash[0].u_hash.stage1_low_part[41]_reg/SI``, 7 of 17,669
+       endpoints, each a ``scan_in`` pin into the first cell of its chain,
+       14.3 ps in all, in both modes
+     - at the ``scan_in`` pins. Until it is repaired, the chip must hold
+       each ``scan_in`` for 3.1 ps after the block's mean clock arrival at
+       ``FF``, instead of the hold budget of 0.
    * - data transition (sign-off)
-     - 19 pins over 75 ps at ``SS_EOL``, worst 96.9 ps on the scan
-       enable's root net (2 pins at ``TT`` and ``FF``)
-     - inside the block, on the ``scan_en`` tree. The ECO round that repairs
-       it stops in routing.
-   * - clock insertion (own check)
-     - 375.4 ps at ``SS_EOL`` against 350 ps. Three attempts missed it
-       (372.3, 378.1 and 364.9 ps), limited by a nine-stage trunk of about
-       220 ps and the clock gates of the lane 1 ingress and the table's
-       background write at their slew limit.
-     - the balancing figures above may still change
-   * - clock transition (own check)
-     - 50.3 ps at ``clk_copy_39/A`` at ``SS_EOL``, 5 tree pins over 45 ps
-     - inside the block. The ECO round that sizes their drivers stops in
-       routing.
+     - 46 pins over 75 ps at ``SS_EOL``, worst 87.7 ps at ``_63962_/A2``,
+       mostly the table's background-write data (none at ``TT`` and
+       ``FF``). Three attempts missed it.
+     - inside the block. Sign-off timed these edges, and setup and hold at
+       ``SS_EOL`` are met with them.
    * - clock trunk layers (own check)
-     - 135 of 1,046 tree nets above the leaf drivers carry 630 um on M1 to M5
-       beyond pin access
-     - inside the block
+     - 14.9 um of wire and 35 vias below M6 beyond pin access on 12 of the
+       187 trunk nets
+     - inside the block. The clock checks pass with these pieces in place.
    * - ECO round
-     - ``make eco`` stops in detailed routing with DRT-1231 on
-       ``u_ingress0.g_entry[2].data[82]_reg/D``, cause not found
-     - the views come from ``6_final`` until the ECO round completes
-   * - IR check's bad input
-     - the thin-grid case fails on grid connectivity (PSM-0069) instead of
-       on the drop with the current grid
-     - the IR check's rejection of a thin grid was shown on the trial grid
-       only
+     - ``make eco`` routes clean, but on the release layout it left 146 pins
+       over the transition limit against 46 before it
+     - the views and every figure here come from ``6_final``, the database
+       before the round
 
 Not yet available
 -----------------
 
 No run has produced the following yet, so these notes do not give it:
 
-- the ``TT`` timing model and SPEF, the netlist with supply pins, the
-  ``shift`` constraints, the GDS in the views folder and the manifest, which
-  the reworked views script will write
 - the cycle count from the release of ``rst_n`` to ``in0_ready``
 - timing of a scan capture cycle
-- power at ``SS_EOL`` and ``FF`` with the workload's activity
+- power at ``FF`` with the workload's activity
 - an IR analysis with the chip's grid, bump resistance or any other bump
   alignment
 - a route of the block into a chip, DRC across its boundary, or an analysis
   of neighbours at any distance from its edges
 - an explanation of the gap between the timing model's clock tree paths and
-  the other insertion figures, and of the IR check's two power totals
+  the own check's insertion figures, and of the IR check's two power totals
