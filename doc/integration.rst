@@ -581,7 +581,7 @@ No run has produced the following yet, so these notes do not give it:
 
 - the cycle count from the release of ``rst_n`` to ``in0_ready``
 - timing of a scan capture cycle
-- power at ``FF`` with the workload's activity
+- power at ``SS_EOL`` and ``FF`` with the workload's activity
 - an IR analysis with the chip's grid, bump resistance or any other bump
   alignment
 - a route of the block into a chip, DRC across its boundary, or an analysis
