@@ -257,10 +257,10 @@ Scan
 The block has eight scan chains. They are stitched after placement and
 reordered once the clock tree is built, so that registers under one leaf
 driver follow each other. Each chain keeps its cells and its first and last
-cell through the reordering. The chains hold all 8,274 flops
-of the block, and no chain crosses clocks. The reordered chain list of the
-build (``4_cts_scan_chains.txt``) gives the order, clock and polarity of
-every cell. In the release run's netlist view (``gemlik_ct.v``) each
+cell through the reordering. The chains hold all 8,274 flops of the block,
+and no chain crosses clocks. The reordered chain list of the build
+(``4_cts_scan_chains.txt``) gives the order, clock and polarity of every
+cell. In the release run's netlist view (``gemlik_ct.v``) each
 ``scan_in`` pin reaches the first cell of its chain, each cell's output the
 next cell's scan input and the last cell ``scan_out``, in the order of that
 list and through buffers only.
@@ -536,6 +536,15 @@ The kit has one set of extraction rules, so the three SPEF files carry the
 same parasitics under each corner's name. The timing models were written
 with the ``func`` constraints less ``set_driving_cell``, so the chip's own
 driver is timed into each input.
+
+When the first full pass's views were read back against flat timing of the
+same views (Hand-off views and their read-back, Timing model against flat
+timing), the timing models were up to 40 ps optimistic in setup and up to
+309 ps in output hold. A model carries no on-chip variation derate, and
+each output's single clock-to-output table serves hold as well. The chip
+should therefore take hold at the block's ports from flat timing (netlist
+and SPEF) rather than from the models. The release run's read-back had not
+been written when these notes were refreshed.
 
 Open items
 ----------
