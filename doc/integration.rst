@@ -69,8 +69,8 @@ needs no phase relation between them.
 The block builds its own clock tree from the ``clk`` pin. Every clock gate
 is cloned so that each copy drives its registers directly, and registers
 without a gate hang on free buffers at the same level. In the release run
-the tree stage placed 49 clock gates with 621 clones and 131 free buffers as
-leaf drivers. The tree is described in the Gemlik-CT specification
+the tree stage reported 49 clock gates with 621 clones and 131 free buffers
+as leaf drivers. The tree is described in the Gemlik-CT specification
 (Clocking).
 
 The chip's clock spine must deliver ``clk`` to each instance's pin early
