@@ -537,14 +537,17 @@ same parasitics under each corner's name. The timing models were written
 with the ``func`` constraints less ``set_driving_cell``, so the chip's own
 driver is timed into each input.
 
-When the first full pass's views were read back against flat timing of the
-same views (Hand-off views and their read-back, Timing model against flat
-timing), the timing models were up to 40 ps optimistic in setup and up to
-309 ps in output hold. A model carries no on-chip variation derate, and
-each output's single clock-to-output table serves hold as well. The chip
-should therefore take hold at the block's ports from flat timing (netlist
-and SPEF) rather than from the models. The release run's read-back had not
-been written when these notes were refreshed.
+In the release run every view was read back (``make check_views``). The GDS
+has the LEF's outline and both netlists link with 55,907 instances. Against
+flat timing of the same views, the timing models were up to 34 ps optimistic
+in setup and up to 310 ps in output hold at ``SS_EOL`` (163 ps at ``FF``,
+both at ``in1_ready``), and the check failed on 53 of its 56 comparisons.
+The first full pass's read-back traced the same gap to two causes (Hand-off
+views and their read-back, Timing model against flat timing). A model
+carries no on-chip variation derate, and each output's single
+clock-to-output table serves hold as well. The chip should therefore take
+hold at the block's ports from flat timing (netlist and SPEF) rather than
+from the models.
 
 Open items
 ----------
