@@ -393,34 +393,42 @@ activity it runs on parasitics estimated from placement. Its script then
 reports 79.03 mW of cells and 30.00 mW of macros, while the solver reports
 83.5 mW in all (release run). The two have not been reconciled yet.
 
-.. list-table:: Block power at TT, sign-off, release run (mW)
+.. list-table:: Block power with the workload's activity, release run (mW)
    :header-rows: 1
 
    * - group
-     - power
+     - ``TT``
+     - ``SS_EOL``
    * - clock tree
-     - 5.58
+     - 5.82
+     - 5.66
    * - flops
-     - 3.55
+     - 4.16
+     - 3.57
    * - other logic
-     - 4.54
+     - 11.15
+     - 9.51
    * - ten SRAM macros (estimate)
-     - 55.40
+     - 25.38
+     - 25.38
    * - block (estimate)
-     - 69.07
+     - 46.52
+     - 44.13
    * - eight instances (estimate)
-     - 552.6
+     - 372.1
+     - 353.0
 
-The activity is that of the testbench's workload run (131.1 us in ``func``
-mode, both clocks at their ``func`` periods), taken without cell delays, so
-glitch power is left out. Leakage is 1.42 mW of the block's figure. The kit
-ships only a typical view of the SRAM macro, so the macro figure is an
-estimate. It is the typical view's power at this activity plus the 3 mW for
-each macro that the sign-off configuration adds, and the block's and the
-eight instances' figures are estimates too. The project's own power
-report by group at ``TT`` and ``SS_EOL`` (``make power``) had not been
-written by the release run when these notes were refreshed, and power at
-``FF`` with the workload's activity is not available.
+These figures come from the project's power report (``make power``) on
+``6_final`` with sign-off's parasitics of each corner. The activity is that
+of the testbench's workload run over its measured window (18,000 records in
+54,000 ``clk`` cycles at 1.12 ns), taken without cell delays, so glitch
+power is left out. Leakage is 1.42 mW of the block's figure at ``TT`` and
+2.35 mW at ``SS_EOL``. The kit ships only a typical view of the SRAM macro,
+and the project's ``SS_EOL`` view keeps its power tables, so the macro row
+is the typical view's figure at both corners and is an estimate, and so are
+the totals. Sign-off's power check, over its whole workload run at ``TT``
+and with 3 mW added to each macro, reported 69.07 mW for the block. Power
+at ``FF`` with the workload's activity is not available.
 
 Floorplan keep-outs
 -------------------
@@ -553,7 +561,7 @@ Open items
 ----------
 
 These are the open items of ``signoff/pending`` on the main branch at commit
-576667f, with what each means for the chip. The figures are from the release
+f418563, with what each means for the chip. The figures are from the release
 run.
 
 .. list-table::
@@ -585,6 +593,12 @@ run.
        over the transition limit against 46 before it
      - the views and every figure here come from ``6_final``, the database
        before the round
+   * - bad input of the clock checks
+     - the clock checks' bad input no longer makes them fail. A ``BUFx2`` at
+       the root, and every clock buffer and gate moved to LVT, passed every
+       clock check of the release layout.
+     - the clock figures above come from a check that was not seen to fail
+       on a bad input in this run
 
 Not yet available
 -----------------
@@ -593,7 +607,7 @@ No run has produced the following yet, so these notes do not give it:
 
 - the cycle count from the release of ``rst_n`` to ``in0_ready``
 - timing of a scan capture cycle
-- power at ``SS_EOL`` and ``FF`` with the workload's activity
+- power at ``FF`` with the workload's activity
 - an IR analysis with the chip's grid, bump resistance or any other bump
   alignment
 - a route of the block into a chip, DRC across its boundary, or an analysis
