@@ -379,7 +379,7 @@ resistance are in neither analysis.
      - ``SS_EOL``, 0.63 V
      - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
        in every macro
-     - not written yet
+     - 0.40% (2.50 mV)
      - not written yet
    * - sign-off, release run
      - every M9 strap, ideal
@@ -391,7 +391,9 @@ resistance are in neither analysis.
 The own check is the one that follows the bump plan. With the default
 activity it runs on parasitics estimated from placement. Its script then
 reports 79.03 mW of cells and 30.00 mW of macros, while the solver reports
-83.5 mW in all (release run). The two have not been reconciled yet.
+83.5 mW in all (release run). With the workload the script reports
+18.56 mW of cells and 30.00 mW of macros and the solver 23.2 mW. The two
+have not been reconciled yet.
 
 .. list-table:: Block power with the workload's activity, release run (mW)
    :header-rows: 1
