@@ -10,10 +10,14 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is not signed off yet. Unless a table says otherwise, every figure
-here comes from the first full pass, run at commit 095e9de and described in
-the run record First full pass. The figures will be refreshed from the
-final run. A figure that no run has produced is marked as not available.
+The block is not signed off. The figures here come from the release run,
+``make signoff FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 394a7b6, which judged the finishing stage's
+database ``6_final``. Sign-off returned SIGNOFF OPEN on it, with 25 checks
+passed and ``slack`` and ``electrical`` open (see Open items below). A figure
+that still comes from the first full pass (commit 095e9de, described in the
+run record First full pass) says so, and a figure that no run has produced
+is marked as not available.
 
 Outline and pins
 ----------------
@@ -22,7 +26,8 @@ The origin is the southwest corner of the die, and every instance keeps the
 same pin map, since the eight are copies of one abstract. Signal pins are at
 the die edge on M4 (west and east), M5 (north) and M7 (south). The table
 below is written from the abstract by ``doc/pin_map.py``, so it matches the
-layout and not a plan. After a new run, ``python3 doc/pin_map.py
+layout and not a plan. The release run's abstract is byte for byte the
+first full pass's. After a new run, ``python3 doc/pin_map.py
 build/gemlik_ct/views/gemlik_ct.lef --source "..."`` writes it again, with
 the run named in ``--source``.
 
@@ -61,16 +66,22 @@ The two clocks are asynchronous. Every signal between them passes a
 synchronizer or is held by the bridge's four-phase handshake, so the chip
 needs no phase relation between them.
 
-The block builds its own clock tree from the ``clk`` pin. The chip's clock
-spine must deliver ``clk`` to each instance's pin early enough that the
-block's registers see the edge at the same time as the chip's registers
-that exchange data with it, because the port budgets count from the mean
-arrival at the block's registers. The spine therefore balances against the
-mean insertion delay below. The earliest and latest sinks show the spread
-inside the block, and the timing model carries its own minimum and maximum
-clock tree paths.
+The block builds its own clock tree from the ``clk`` pin. Every clock gate
+is cloned so that each copy drives its registers directly, and registers
+without a gate hang on free buffers at the same level. In the release run
+the tree stage reported 49 clock gates with 621 clones and 131 free buffers
+as leaf drivers. The tree is described in the Gemlik-CT specification
+(Clocking).
 
-.. list-table:: Insertion delay from the clock pin, first full pass (ps)
+The chip's clock spine must deliver ``clk`` to each instance's pin early
+enough that the block's registers see the edge at the same time as the
+chip's registers that exchange data with it, because the port budgets count
+from the mean arrival at the block's registers. The spine therefore balances
+against the mean insertion delay below. The earliest and latest sinks show
+the spread inside the block, and the timing model carries its own minimum
+and maximum clock tree paths.
+
+.. list-table:: Insertion delay from the clock pin, release run (ps)
    :header-rows: 1
 
    * - corner
@@ -80,40 +91,43 @@ clock tree paths.
      - ``pclk`` mean at the registers (sign-off)
      - ``pclk`` earliest and latest sink (own check)
    * - ``SS_EOL``
-     - 323.0
-     - 309.5, 375.4
-     - 276.5, 348.7
-     - 105.3
-     - 102.0, 116.4
+     - 243.8
+     - 235.6, 287.5
+     - 206.6, 265.0
+     - 101.0
+     - 108.2, 110.7
    * - ``TT``
-     - 241.2
-     - 229.4, 280.3
-     - not available, no ``TT`` model was written in this pass
-     - 74.7
-     - 72.1, 82.4
+     - 184.1
+     - 176.6, 220.3
+     - 156.1, 204.3
+     - 71.8
+     - 76.2, 78.7
    * - ``FF``
-     - 209.9
-     - 198.0, 243.8
-     - 178.5, 228.1
-     - 62.3
-     - 60.2, 68.7
+     - 162.1
+     - 154.7, 196.0
+     - 137.6, 182.6
+     - 60.0
+     - 62.9, 65.7
 
 The mean figures are sign-off's clock arrival over the registers of each
 clock. The earliest and latest sinks come from the project's clock check on
 its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
-are the same in both modes. The timing model figures differ from both, and
-the difference has not been looked into yet. The latest ``clk`` sink at
-``SS_EOL`` is 375.4 ps against the specification's 350 ps, which is an open
-item. The registers that face the ports are closer together. At ``SS_EOL``
-sign-off found all 2,797 of them within 11.7 ps of the mean (the furthest at
-334.7 ps, ``u_ingress1.g_entry[1].data[63]_reg``), inside its 56 ps limit.
+are the same in both modes. The timing model's clock tree paths are 13 to
+29 ps shorter than the own check's earliest and latest sinks at every
+corner, and the difference has not been traced. The latest ``clk`` sink at
+``SS_EOL`` is 287.5 ps (``u_counters.add_word[96]_reg``), inside the
+specification's 350 ps, and the spread over every sink is 51.9 ps against its
+80 ps. The registers that face the ports are closer together. At ``SS_EOL``
+sign-off found all 2,797 of them within 15.1 ps of the mean (the furthest at
+228.7 ps, ``u_ingress0.stored[0]_reg``), inside its 56 ps limit.
 
-The tree was built and signed off with ``clk`` driven by a
+The tree was built and timed with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
-(sign-off timing report, first full pass). A slower edge at the pin adds to
-the insertion delay and to the transitions in the tree, which are already
-over the 45 ps limit at five pins. The pin loads the spine with 2.58 fF at
-``SS_EOL`` and 3.08 fF at ``FF`` (timing models, first full pass).
+(sign-off timing report, release run). A slower edge at the pin adds to the
+insertion delay and to the transitions in the tree, whose worst is 41.7 ps
+at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the spine
+with 2.59 fF at ``SS_EOL``, 2.78 fF at ``TT`` and 3.08 fF at ``FF`` (timing
+models).
 
 Port budgets
 ------------
@@ -171,10 +185,12 @@ of 0 means that a neighbour's output must not change before the clock
 reaches the block's registers, and that the block's outputs may change
 right after it.
 
-In the first full pass the worst input path kept 122.7 ps of setup slack
-(``in0_valid``) and the worst output path 111.8 ps (``in0_ready``) at
-``SS_EOL``, and the worst output hold slack was 104.9 ps (``alarm_data[34]``),
-all from sign-off.
+In the release run the worst input path kept 51.0 ps of setup slack
+(``in1_valid``) and the worst output path 130.7 ps (``in1_ready``) at
+``SS_EOL``. The worst output hold slack was 94.2 ps at ``SS_EOL``
+(``prdata[11]``) and 40.9 ps at ``FF`` (``prdata[31]``). Every input met hold
+at ``SS_EOL`` and ``TT``, and at ``FF`` seven ``scan_in`` paths miss it by up
+to 3.1 ps, which is an open item. All of these come from sign-off.
 
 The budgets assume the following of the neighbours and the chip:
 
@@ -238,12 +254,18 @@ the 256 cycles of the clear pass and the two synchronizer stages.
 Scan
 ----
 
-The block has eight scan chains, stitched after placement. They hold all
-8,274 flops of the block (sign-off's register count), and no chain crosses
-clocks. The chain list of the build (``scan_chains.txt``) gives the order,
-clock and polarity of every cell.
+The block has eight scan chains. They are stitched after placement and
+reordered once the clock tree is built, so that registers under one leaf
+driver follow each other. Each chain keeps its cells and its first and last
+cell through the reordering. The chains hold all 8,274 flops of the block,
+and no chain crosses clocks. The reordered chain list of the build
+(``4_cts_scan_chains.txt``) gives the order, clock and polarity of every
+cell. In the release run's netlist view (``gemlik_ct.v``) each
+``scan_in`` pin reaches the first cell of its chain, each cell's output the
+next cell's scan input and the last cell ``scan_out``, in the order of that
+list and through buffers only.
 
-.. list-table:: Scan chains, first full pass
+.. list-table:: Scan chains, release run
    :header-rows: 1
 
    * - chain
@@ -289,7 +311,8 @@ cell. Every chain has an even number of cells, so a bit leaves a chain with
 the polarity it entered with. Loading every chain takes 1,170 ``clk``
 cycles, and chain 7 takes 84 ``pclk`` cycles. The two clocks may shift
 together or one at a time. The project's shift check passed on every chain
-in the first full pass, with each clock alone and with both together.
+in the release run, on the netlist of ``6_final`` with the reordered chain
+list, with each clock alone and with both together.
 
 Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_en`` at
 0 with ``test_mode`` at 1) has not been timed at any frequency.
@@ -335,7 +358,7 @@ their own width (238.41 um) do not. Any other placement, or a coarser
 array, must be analysed again. The chip's own grid above M9 and the bumps'
 resistance are in neither analysis.
 
-.. list-table:: Static IR drop, first full pass (limit 2% per rail)
+.. list-table:: Static IR drop (limit 2% per rail)
    :header-rows: 1
 
    * - analysis
@@ -344,50 +367,70 @@ resistance are in neither analysis.
      - load
      - ``VDD``
      - ``VSS``
-   * - own check
+   * - own check, release run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - cells at an activity of 0.1 on every input, propagated, and 3 mW
        in every macro
-     - 1.50% (9.46 mV)
-     - 1.60% (10.10 mV)
-   * - sign-off
+     - 1.61% (10.10 mV)
+     - 1.59% (9.99 mV)
+   * - own check with the workload, release run
+     - the bump array above
+     - ``SS_EOL``, 0.63 V
+     - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
+       in every macro
+     - 0.40% (2.50 mV)
+     - not written yet
+   * - sign-off, release run
      - every M9 strap, ideal
      - ``TT``, 0.7 V
-     - the workload run, 68.2 mW
-     - 0.12% (0.84 mV)
-     - 0.11% (0.78 mV)
+     - the workload run, 69.1 mW
+     - 0.25% (1.76 mV)
+     - 0.22% (1.54 mV)
 
-The own check is the one that follows the bump plan. It ran on parasitics
-estimated from placement. Its script reports 76.83 mW of cells and 30.00 mW
-of macros, while the solver reports 81.4 mW in all. The two have not been
-reconciled yet.
+The own check is the one that follows the bump plan. With the default
+activity it runs on parasitics estimated from placement. Its script then
+reports 79.03 mW of cells and 30.00 mW of macros, while the solver reports
+83.5 mW in all (release run). With the workload the script reports
+18.56 mW of cells and 30.00 mW of macros and the solver 23.2 mW. The two
+have not been reconciled yet.
 
-.. list-table:: Block power at TT, sign-off, first full pass (mW)
+.. list-table:: Block power with the workload's activity, release run (mW)
    :header-rows: 1
 
    * - group
-     - power
+     - ``TT``
+     - ``SS_EOL``
    * - clock tree
-     - 4.56
+     - 5.82
+     - 5.66
    * - flops
-     - 3.55
+     - 4.16
+     - 3.57
    * - other logic
-     - 4.71
-   * - ten SRAM macros
-     - 55.40
-   * - block
-     - 68.22
-   * - eight instances
-     - 545.7
+     - 11.15
+     - 9.51
+   * - ten SRAM macros (estimate)
+     - 25.38
+     - 25.38
+   * - block (estimate)
+     - 46.52
+     - 44.13
+   * - eight instances (estimate)
+     - 372.1
+     - 353.0
 
-The activity is that of the testbench's workload run (131.1 us in ``func``
-mode, both clocks at their ``func`` periods), taken
-without cell delays, so glitch power is left out. Leakage is 1.46 mW of the
-block's figure. The macro figure is the sum of the 25.40 mW that the kit's
-typical view gives at this activity and the 3 mW for each macro that the
-sign-off configuration adds. Power at ``SS_EOL`` or ``FF`` with the
-workload's activity is not available.
+These figures come from the project's power report (``make power``) on
+``6_final`` with sign-off's parasitics of each corner. The activity is that
+of the testbench's workload run over its measured window (18,000 records in
+54,000 ``clk`` cycles at 1.12 ns), taken without cell delays, so glitch
+power is left out. Leakage is 1.42 mW of the block's figure at ``TT`` and
+2.35 mW at ``SS_EOL``. The kit ships only a typical view of the SRAM macro,
+and the project's ``SS_EOL`` view keeps its power tables, so the macro row
+is the typical view's figure at both corners and is an estimate, and so are
+the totals. Sign-off's power check, over its whole workload run at ``TT``
+and with 3 mW added to each macro, reported 69.07 mW for the block. Power
+at ``FF`` with the workload's activity is not available.
 
 Floorplan keep-outs
 -------------------
@@ -438,77 +481,90 @@ limit assumes.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/gemlik_ct/views/``.
-They come from the final database, ``6_final``, or from ``7_eco`` if the ECO
-round becomes the final stage (``VIEWS_FROM=7_eco``). ``manifest.txt``
-beside the views lists each file with its source database, the commit that
-made it and its md5, and the Status section of the README names the same
-commit.
+``make views`` writes the hand-off views into ``build/gemlik_ct/views/``
+from the database that ``FINAL_STAGE`` names. The release run judged
+``6_final``, the finishing stage's database, and not the ECO round's
+``7_eco``. The ECO round of the same build routed clean, but its own
+extraction left 146 pins over the 75 ps transition limit, where sign-off
+found 46 on ``6_final``. ``manifest.txt`` beside the views lists each file
+with its source database, the commit that made it and its md5. For the
+release run it names ``6_final.odb`` and commit 394a7b6 for every file:
 
-.. list-table::
+.. list-table:: Hand-off views, release run (commit 394a7b6)
    :header-rows: 1
 
    * - view
      - file
      - source database
-     - first full pass (095e9de, from ``6_final``)
+     - md5
    * - layout
      - ``gemlik_ct.gds``
-     - ``6_final``
-     - streamed by the finishing stage as ``6_final.gds``, not yet copied
-       into the views
+     - ``6_final``, as streamed by the finishing stage
+     - ``c3d3d28aaf26abca40e0dd3a73b6931e``
    * - abstract
      - ``gemlik_ct.lef``
      - ``6_final``
-     - written
+     - ``4dc54b6049bee26f17dd339b7697c141``
    * - timing model, ``SS_EOL``
      - ``gemlik_ct_SS_EOL.lib``
      - ``6_final`` with its SPEF
-     - written
+     - ``fcf8d752144598b194da7e69509badcf``
    * - timing model, ``TT``
      - ``gemlik_ct_TT.lib``
      - ``6_final`` with its SPEF
-     - not written, the ``TT`` model came with a later commit (bf81d59)
+     - ``6109a48b1317c583a01e88f8895399eb``
    * - timing model, ``FF``
      - ``gemlik_ct_FF.lib``
      - ``6_final`` with its SPEF
-     - written
+     - ``bba6e5c995d8e5b5fbbe0f8b969184eb``
    * - netlist without supply pins
      - ``gemlik_ct.v``
      - ``6_final``
-     - written
+     - ``ca343d07efdcc69b7c6a094227302f96``
    * - netlist with supply pins
      - ``gemlik_ct_pg.v``
      - ``6_final``
-     - not written
+     - ``9944834eb734c984fc45dd1fac2f734e``
    * - parasitics, ``SS_EOL``, ``TT``, ``FF``
      - ``gemlik_ct_SS_EOL.spef``, ``gemlik_ct_TT.spef``,
        ``gemlik_ct_FF.spef``
      - ``6_final``
-     - ``SS_EOL`` and ``FF`` written, ``TT`` not
+     - ``d4c4f0158fe118677c5638038294ce09`` (all three)
    * - constraints, ``func``
      - ``gemlik_ct_func.sdc``
      - ``6_final``
-     - written as one ``gemlik_ct.sdc`` of the ``func`` mode
+     - ``982a212580e91f7d34127f4b977326d3``
    * - constraints, ``shift``
      - ``gemlik_ct_shift.sdc``
      - ``6_final``
-     - not written
-   * - manifest
-     - ``manifest.txt``
-     - all of the above
-     - not written
+     - ``b1112eb07a36ebe4461f2d5209c4e88e``
+
+The abstract has the same md5 as the first full pass's, since neither the
+outline nor any pin changed. Every other view differs from that pass's.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same parasitics under each corner's name. The timing models were written
 with the ``func`` constraints less ``set_driving_cell``, so the chip's own
 driver is timed into each input.
 
+In the release run every view was read back (``make check_views``). The GDS
+has the LEF's outline and both netlists link with 55,907 instances. Against
+flat timing of the same views, the timing models were up to 34 ps optimistic
+in setup and up to 310 ps in output hold at ``SS_EOL`` (163 ps at ``FF``,
+both at ``in1_ready``), and the check failed on 53 of its 56 comparisons.
+The first full pass's read-back traced the same gap to two causes (Hand-off
+views and their read-back, Timing model against flat timing). A model
+carries no on-chip variation derate, and each output's single
+clock-to-output table serves hold as well. The chip should therefore take
+hold at the block's ports from flat timing (netlist and SPEF) rather than
+from the models.
+
 Open items
 ----------
 
-These are the open items of ``signoff/pending`` at commit 095e9de, with what
-each means for the chip. The figures are from the first full pass.
+These are the open items of ``signoff/pending`` on the main branch at commit
+f418563, with what each means for the chip. The figures are from the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -517,52 +573,46 @@ each means for the chip. The figures are from the first full pass.
      - figure
      - meaning for the chip
    * - hold at ``FF`` (sign-off)
-     - -1.46 ps on 3 of 16,996 endpoints, 3.2 ps in all, worst at
-       ``u_table.write_word[38]_reg/SI``, a shift path
-     - inside the block. The ECO round that repairs it stops in routing.
+     - -3.1 ps from ``scan_in[5]`` to
+       ``g_hash[0].u_hash.stage1_low_part[41]_reg/SI``, 7 of 17,669
+       endpoints, each a ``scan_in`` pin into the first cell of its chain,
+       14.3 ps in all, in both modes
+     - at the ``scan_in`` pins. Until it is repaired, the chip must hold
+       each ``scan_in`` for 3.1 ps after the block's mean clock arrival at
+       ``FF``, instead of the hold budget of 0.
    * - data transition (sign-off)
-     - 19 pins over 75 ps at ``SS_EOL``, worst 96.9 ps on the scan
-       enable's root net (2 pins at ``TT`` and ``FF``)
-     - inside the block, on the ``scan_en`` tree. The ECO round that repairs
-       it stops in routing.
-   * - clock insertion (own check)
-     - 375.4 ps at ``SS_EOL`` against 350 ps. Three attempts missed it
-       (372.3, 378.1 and 364.9 ps), limited by a nine-stage trunk of about
-       220 ps and the clock gates of the lane 1 ingress and the table's
-       background write at their slew limit.
-     - the balancing figures above may still change
-   * - clock transition (own check)
-     - 50.3 ps at ``clk_copy_39/A`` at ``SS_EOL``, 5 tree pins over 45 ps
-     - inside the block. The ECO round that sizes their drivers stops in
-       routing.
+     - 46 pins over 75 ps at ``SS_EOL``, worst 87.7 ps at ``_63962_/A2``,
+       mostly the table's background-write data (none at ``TT`` and
+       ``FF``). Three attempts missed it.
+     - inside the block. Sign-off timed these edges, and setup and hold at
+       ``SS_EOL`` are met with them.
    * - clock trunk layers (own check)
-     - 135 of 1,046 tree nets above the leaf drivers carry 630 um on M1 to M5
-       beyond pin access
-     - inside the block
+     - 14.9 um of wire and 35 vias below M6 beyond pin access on 12 of the
+       187 trunk nets
+     - inside the block. The clock checks pass with these pieces in place.
    * - ECO round
-     - ``make eco`` stops in detailed routing with DRT-1231 on
-       ``u_ingress0.g_entry[2].data[82]_reg/D``, cause not found
-     - the views come from ``6_final`` until the ECO round completes
-   * - IR check's bad input
-     - the thin-grid case fails on grid connectivity (PSM-0069) instead of
-       on the drop with the current grid
-     - the IR check's rejection of a thin grid was shown on the trial grid
-       only
+     - ``make eco`` routes clean, but on the release layout it left 146 pins
+       over the transition limit against 46 before it
+     - the views and every figure here come from ``6_final``, the database
+       before the round
+   * - bad input of the clock checks
+     - the clock checks' bad input no longer makes them fail. A ``BUFx2`` at
+       the root, and every clock buffer and gate moved to LVT, passed every
+       clock check of the release layout.
+     - the clock figures above come from a check that was not seen to fail
+       on a bad input in this run
 
 Not yet available
 -----------------
 
 No run has produced the following yet, so these notes do not give it:
 
-- the ``TT`` timing model and SPEF, the netlist with supply pins, the
-  ``shift`` constraints, the GDS in the views folder and the manifest, which
-  the reworked views script will write
 - the cycle count from the release of ``rst_n`` to ``in0_ready``
 - timing of a scan capture cycle
-- power at ``SS_EOL`` and ``FF`` with the workload's activity
+- power at ``FF`` with the workload's activity
 - an IR analysis with the chip's grid, bump resistance or any other bump
   alignment
 - a route of the block into a chip, DRC across its boundary, or an analysis
   of neighbours at any distance from its edges
 - an explanation of the gap between the timing model's clock tree paths and
-  the other insertion figures, and of the IR check's two power totals
+  the own check's insertion figures, and of the IR check's two power totals
