@@ -380,7 +380,7 @@ resistance are in neither analysis.
      - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
        in every macro
      - 0.40% (2.50 mV)
-     - not written yet
+     - 0.38% (2.38 mV)
    * - sign-off, release run
      - every M9 strap, ideal
      - ``TT``, 0.7 V

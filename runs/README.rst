@@ -154,3 +154,13 @@ whose scripts and RTL the run used.
      - not routed
      - 
      - ``closure.rst``
+   * - release 1.0 (``make signoff FINAL_STAGE=6_final``)
+     - 394a7b6
+     - 6_final, views, sign-off, own checks
+     - +21.2
+     - 0
+     - -3.1 at FF (7 scan-in paths)
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 7,952
+     - ``release.rst``

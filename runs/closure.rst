@@ -269,6 +269,7 @@ them the unused set input of an asynchronous-reset flop.
 Not run
 -------
 
-Gate-level simulation of the cloned netlist ran only in sign-off's
-``gatesim`` check of the release run. The hold margin was measured on one
-candidate run only.
+The cloned netlist was simulated at gate level only by sign-off's
+``gatesim`` check of the release run, which passed. The hold margin was
+measured on one candidate run only, and the ECO round's database was not
+judged by sign-off.

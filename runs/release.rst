@@ -176,7 +176,8 @@ macro row rests on the macro's typical-only view and is an estimate.
      - 44.12
 
 The IR check with the same activity and 3 mW in every macro read
-@WORKLOAD_IR@.
+VDD 0.40% (2.50 mV) and VSS 0.38% (2.38 mV), against 1.61% and 1.59% with
+the check's default activity.
 
 Not run
 -------

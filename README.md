@@ -71,7 +71,7 @@ Power from the bench's sustained workload (`make power`, release database
 and sign-off's parasitics) is 46.5 mW at `TT` and 44.1 mW at `SS_EOL`, of
 which 25.4 mW is the ten macros, an estimate from their typical-only view.
 With that activity and 3 mW in every macro, the own IR check read 0.40% on
-VDD (`runs/release.rst` has both rails).
+VDD and 0.38% on VSS.
 
 ## Layout of the repository
 
