@@ -58,7 +58,7 @@ worse, so the release judged `6_final`, and `FINAL_STAGE` now defaults to it.
 | hand-off views read back | every view reads, models match the flat timing | every view reads back; the Liberty models are optimistic at 53 of 56 port comparisons, up to 310 ps in output hold (own check) | no |
 
 The routed block holds 55,897 standard cells (24,921 logic, 8,274 flops,
-21,676 buffers, 1,026 clock cells, 5,145 taps), more than the plan's
+21,676 buffers and inverters, 1,026 clock cells) and 5,145 taps, more than the plan's
 50,000, mostly buffers for the 75 ps transition limit and for hold.
 FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout fits
 the frozen outline at 56.5%. `make buffer_report` gives the buffers by
