@@ -6,7 +6,7 @@ SIGNOFF FAIL on ``slack`` (hold at FF) and ``electrical`` (data transition),
 and its own checks missed clock insertion, clock transition and trunk
 layers. This record takes each class at its cause, in the stage that makes
 it. The trials were judged at the tree stage or at global route on copies of
-a placement, and one candidate run (commit 1de116c, ``cand3`` below) took the
+a placement, and one candidate run (commit 1de116c, "the candidate" below) took the
 scan and routing changes through to a routed layout with the first pass's
 clock tree. The release run took everything together: ``make signoff
 FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of
