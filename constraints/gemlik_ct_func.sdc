@@ -20,11 +20,24 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
+# Input hold in the flow's view
+# Every input's -min delay is 0 at sign-off. The routing stage sets
+# ::flow_port_hold_margin so that its hold repair leaves that much more on
+# the input ports' paths than on register paths: an input is timed from the
+# reference register's early arrival to a capture register's late arrival,
+# with no common clock path to credit, and these paths lost more hold between
+# global route and the extracted layout than any register path did (Timing
+# view of the flow in the specification). Sign-off never sets the variable.
+set input_min 0
+if {[info exists ::flow_port_hold_margin]} {
+    set input_min [expr {-$::flow_port_hold_margin}]
+}
+
 # Ingress lanes
 set ingress_inputs [get_ports -filter "direction == input" {in0_* in1_*}]
 set ingress_outputs [get_ports in*_ready]
 set_input_delay {*}$core_outside -max 500 $ingress_inputs
-set_input_delay {*}$core_outside -min 0 $ingress_inputs
+set_input_delay {*}$core_outside -min $input_min $ingress_inputs
 set_output_delay {*}$core_outside -max 500 $ingress_outputs
 set_output_delay {*}$core_outside -min 0 $ingress_outputs
 
@@ -32,7 +45,7 @@ set_output_delay {*}$core_outside -min 0 $ingress_outputs
 set alarm_inputs [get_ports -filter "direction == input" alarm_*]
 set alarm_outputs [get_ports -filter "direction == output" alarm_*]
 set_input_delay {*}$core_outside -max 450 $alarm_inputs
-set_input_delay {*}$core_outside -min 0 $alarm_inputs
+set_input_delay {*}$core_outside -min $input_min $alarm_inputs
 set_output_delay {*}$core_outside -max 450 $alarm_outputs
 set_output_delay {*}$core_outside -min 0 $alarm_outputs
 
@@ -40,7 +53,7 @@ set_output_delay {*}$core_outside -min 0 $alarm_outputs
 set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
 set apb_outputs [get_ports -filter "direction == output" p*]
 set_input_delay {*}$apb_outside -max 4000 $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay {*}$apb_outside -min $input_min $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
@@ -49,19 +62,21 @@ set core_scan [expr {0.4 * [get_property [get_clocks clk] period]}]
 set core_scan_inputs [get_ports {scan_in[0:6] scan_en test_mode}]
 set core_scan_outputs [get_ports {scan_out[0:6]}]
 set_input_delay {*}$core_outside -max $core_scan $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_min $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 set apb_scan [expr {0.4 * [get_property [get_clocks pclk] period]}]
 set_input_delay {*}$apb_outside -max $apb_scan [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min $input_min [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max $apb_scan [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min $input_min [get_ports rst_n]
+set_input_delay {*}$apb_outside -max 0 [get_ports presetn]
+set_input_delay {*}$apb_outside -min $input_min [get_ports presetn]
 
 # rst_n and presetn assert asynchronously. Their paths, into the reset synchronizers and
 # through the synchronizers' clear arcs to every register of the domain, are bounded by one

@@ -13,10 +13,10 @@ BACKEND_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
 CTS_OUTPUTS = $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.rpt $(BUILD_DIR)/4_cts_scan_chains.txt
 
-ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
+ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/rc_calibration.tcl $(BACKEND_COMMON)
 ROUTE_OUTPUTS = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_drc.rpt
 
-FINISH_INPUTS = $(BUILD_DIR)/5_route.odb flow/finish.tcl $(BACKEND_COMMON)
+FINISH_INPUTS = $(BUILD_DIR)/5_route.odb flow/finish.tcl flow/slew_vt.tcl $(BACKEND_COMMON)
 FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v \
     $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/6_final.rpt $(BUILD_DIR)/6_final.spef
 
@@ -25,7 +25,7 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 # sign-off parasitics (SS_EOL.spef, FF.spef) to repair against. Without it
 # the round reads the finishing stage's own extraction.
 ECO_SPEF ?=
-ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/eco_slew.tcl flow/finish.tcl $(BACKEND_COMMON) \
+ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/eco_slew.tcl flow/slew_vt.tcl flow/finish.tcl $(BACKEND_COMMON) \
     $(if $(ECO_SPEF),$(ECO_SPEF)/SS_EOL.spef $(ECO_SPEF)/FF.spef)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco_route.odb $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 

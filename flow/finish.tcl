@@ -20,6 +20,22 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Parasitics of the routed layout
+# One set of extraction rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/${final_name}.spef
+read_spef -corner SS_EOL $build_dir/${final_name}.spef
+read_spef -corner FF $build_dir/${final_name}.spef
+
+# Slew on the extracted layout
+# The global routes' estimate puts a net's capacitance up to a third under
+# the extraction's (per-net spread in flow/rc_calibration.tcl), so a few nets
+# that the routing stage repaired to 20% under the limit still come out over
+# it. Their drivers move to SLVT in place, which leaves every wire as routed,
+# before the fill, so that the fillers beside them take the SLVT flavor.
+source $flow_dir/slew_vt.tcl
+
 # Fill
 # Plain fillers only, in both flavors, since the placer fills beside SLVT
 # cells with SLVT fillers. The decap cells carry M1 shapes, which can break
@@ -51,13 +67,6 @@ write_def $build_dir/${final_name}.def
 write_verilog -remove_cells {FILLER*} $build_dir/${final_name}.v
 write_sdc $build_dir/${final_name}.sdc
 
-# Parasitics of the routed layout
-# One set of extraction rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${final_name}.spef
-read_spef -corner SS_EOL $build_dir/${final_name}.spef
-read_spef -corner FF $build_dir/${final_name}.spef
 
 # Tree walk
 proc is_tree_cell {inst} {

@@ -4,8 +4,23 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint $build_dir/4_cts.odb
 
+# Wire capacitance
+# From here on the estimate takes each layer's capacitance fitted to
+# sign-off's extraction of a routed layout of this block (generated file, with
+# its fit in its header): the platform's values put M7 27% and M5 8% under it
+# and M6 12% over it. The clock tree stage keeps the platform's values, which
+# its slew target was measured against.
+source $flow_dir/rc_calibration.tcl
+
 set ::scan_control_free 1
 set ::clock_tree_built 1
+# Input hold margin
+# Hold repair here leaves 10 ps more on the input ports' paths than on
+# register paths (the func SDC lowers every input's -min delay by it). In
+# the release run the scan chains' heads, timed from the reference register
+# to late leaves with no common clock path, went from at least 11.5 ps at
+# global route (with the 10 ps margin below) to -3.1 ps at sign-off at FF.
+set ::flow_port_hold_margin 10
 set sdc_file $root_dir/constraints/gemlik_ct_func.sdc
 read_sdc $sdc_file
 set_flow_dont_use
@@ -37,13 +52,18 @@ global_route -congestion_iterations 100 \
 set block [ord::get_db_block]
 set grid_x [[$block getGCellGrid] getGridX]
 set reach [expr {2 * ([lindex $grid_x 2] - [lindex $grid_x 1])}]
-set trunk_nets [list [[$block findBTerm clk] getNet]]
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^clk_(trunk|tap|delay)_} [[$driver getInst] getName]]} {
-    lappend trunk_nets $net
+proc find_trunk_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm clk] getNet]]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^clk_(trunk|tap|delay)_} [[$driver getInst] getName]]} {
+      lappend nets $net
+    }
   }
+  return $nets
 }
+set trunk_nets [find_trunk_nets]
 set stray 0
 foreach net $trunk_nets {
   set pins {}
@@ -84,11 +104,14 @@ report_worst_slack -min -digits 1
 # The hold margin is 10 ps, because the first full pass lost up to 6.5 ps of
 # hold at FF between these global routes (repaired to 5 ps) and the
 # extracted layout. The placer's moves are routed again
-# incrementally after each repair. Slew is repaired to 15% under the
-# 75 ps limit, because the extracted layout read up to 114 ps on nets that
-# the global routes had passed (the scan enable's root among them).
+# incrementally after each repair. Slew is repaired to 20% under the
+# 75 ps limit: at 15% the release run left 46 pins between 75 and 87.7 ps
+# after extraction, on long M5 and M6 nets whose extracted capacitance was
+# up to 1.36 times their estimate (the per-net spread in the calibration
+# file's header). 25% would have put 5,371 pins under repair.
 set hold_margin 10
-repair_design -slew_margin 15 -cap_margin 10
+set slew_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair.rpt
@@ -102,12 +125,116 @@ report_checks -scenes FF -path_delay min -group_path_count 400 -endpoint_path_co
 # Slew after hold repair
 # Setup and hold repair resize and move cells after the slew repair above,
 # so slew is repaired once more before detailed routing, and setup after it.
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair.rpt
 check_placement
+
+# Trunk guides
+# The incremental global routes above give trunk nets short detours below
+# M6 (the release run's clk_trunk_west_1_2_net ran 10 um on M4 where M6 was
+# full along the ribs' row), and the detailed router changed an M6 wire's
+# track through M5 on 11 nets, since an M6 guide offers no vertical layer.
+# Each trunk net's guides are rewritten before detailed routing: below M6
+# only the gcells of its own pins stay, as pin access; every other box below
+# M6 moves to M6 and M7, and every M6 and M7 box is offered on both layers,
+# so that a track change can go through M7.
+proc rewrite_trunk_guides {nets} {
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set gcell [[ord::get_db_block] getGCellGrid]
+  set grid_x [$gcell getGridX]
+  set grid_y [$gcell getGridY]
+  set moved 0
+  set kept 0
+  foreach net $nets {
+    # Gcells that hold a pin of the net
+    set pin_cells {}
+    foreach iterm [$net getITerms] {
+      lappend pin_cells [gcell_box [$iterm getBBox] $grid_x $grid_y]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pin_cells [gcell_box [$bterm getBBox] $grid_x $grid_y]
+    }
+    set upper {}
+    set lower {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$guide getLayer] getRoutingLevel] >= 6} {
+        lappend upper $rect
+        odb::dbGuide_destroy $guide
+        continue
+      }
+      set access {}
+      foreach cell $pin_cells {
+        set part [rect_and $rect $cell]
+        if {$part ne ""} {
+          lappend access $part
+        }
+      }
+      if {[llength $access] == 1 && $access eq [list $rect]} {
+        incr kept
+        continue
+      }
+      lappend lower [list [$guide getLayer] $access]
+      lappend upper $rect
+      odb::dbGuide_destroy $guide
+      incr moved
+    }
+    foreach entry $lower {
+      lassign $entry layer access
+      foreach part $access {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$part] 0
+      }
+    }
+    foreach rect [lsort -unique $upper] {
+      odb::dbGuide_create $net $m6 $m6 [odb::new_Rect {*}$rect] 0
+      odb::dbGuide_create $net $m7 $m7 [odb::new_Rect {*}$rect] 0
+    }
+  }
+  utl::info FLW 85 "trunk guides: $moved boxes below M6 moved up to M6 and M7, $kept pin-access boxes kept"
+}
+
+# The gcell box around a pin's bounding box
+proc gcell_box {box grid_x grid_y} {
+  set x0 [lindex $grid_x 0]
+  set y0 [lindex $grid_y 0]
+  foreach x $grid_x {
+    if {$x <= [$box xMin]} { set x0 $x }
+  }
+  foreach y $grid_y {
+    if {$y <= [$box yMin]} { set y0 $y }
+  }
+  set x1 [lindex $grid_x end]
+  set y1 [lindex $grid_y end]
+  foreach x [lreverse $grid_x] {
+    if {$x >= [$box xMax]} { set x1 $x }
+  }
+  foreach y [lreverse $grid_y] {
+    if {$y >= [$box yMax]} { set y1 $y }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Intersection of two boxes {x0 y0 x1 y1}, or "" where they do not overlap
+proc rect_and {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return ""
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+rewrite_trunk_guides [find_trunk_nets]
 
 # Timing gate
 # Detailed routing starts only with setup and hold nearly met at global

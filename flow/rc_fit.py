@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""Fit the flow's per-layer wire capacitance to sign-off's extraction.
+
+Reads a routed DEF and the SPEF that sign-off extracted from the same layout,
+measures each signal net's routed length on every layer, and fits by least
+squares the capacitance per um on M2 to M7 that best gives each net's total
+capacitance in the SPEF. Nets of the clock tree and nets shorter than
+--min-length are left out. Writes a Tcl file of set_layer_rc lines that the
+routing stage sources after the platform's values; the resistance stays the
+platform's, which the same fit matched within 10% on M4 to M7 once via
+resistance was taken out.
+
+    python3 flow/rc_fit.py DEF SPEF --run 'description' > flow/rc_calibration.tcl
+"""
+import argparse
+import re
+import sys
+
+import numpy as np
+
+LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+PLATFORM_C = {"M2": 1.84542e-01, "M3": 1.53955e-01, "M4": 1.89434e-01,
+              "M5": 1.71593e-01, "M6": 1.76146e-01, "M7": 1.47030e-01}
+
+
+def def_lengths(path):
+    """{net: {layer: um}} from the NETS section; DEF units are read from the header."""
+    lengths = {}
+    units = None
+    net = None
+    inside = False
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                net = text.split()[1].replace("\\", "")
+                lengths[net] = {}
+                continue
+            match = re.match(r"(?:\+ ROUTED|NEW) (\S+)", text)
+            if net is None or not match:
+                continue
+            layer = match.group(1)
+            last = None
+            for found in point.finditer(text[match.end():].split("RECT")[0]):
+                x, y = found.group(1), found.group(2)
+                if last is None:
+                    last = (int(x), int(y))
+                    continue
+                nx = last[0] if x == "*" else int(x)
+                ny = last[1] if y == "*" else int(y)
+                lengths[net][layer] = lengths[net].get(layer, 0) + abs(nx - last[0]) + abs(ny - last[1])
+                last = (nx, ny)
+    if units is None:
+        sys.exit("rc_fit: no UNITS DISTANCE MICRONS line in the DEF")
+    return {net: {layer: dbu / units for layer, dbu in layers.items()} for net, layers in lengths.items()}
+
+
+def spef_caps(path):
+    """{net: total capacitance in fF} from the *D_NET lines."""
+    names = {}
+    caps = {}
+    scale = None
+    with open(path) as handle:
+        in_map = False
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and not line.startswith(("*PORTS", "*D_NET", "*POWER", "*GROUND")):
+                index, name = line.split()[:2]
+                names[index] = name.replace("\\", "")
+            elif line.startswith("*D_NET"):
+                in_map = False
+                fields = line.split()
+                caps[names.get(fields[1], fields[1])] = float(fields[2])
+    if scale is None:
+        sys.exit("rc_fit: no *C_UNIT line in the SPEF")
+    return {net: value * scale for net, value in caps.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("spef_file")
+    parser.add_argument("--run", required=True, help="the run that made the layout, for the header")
+    parser.add_argument("--min-length", type=float, default=5.0)
+    args = parser.parse_args()
+    lengths = def_lengths(args.def_file)
+    caps = spef_caps(args.spef_file)
+    rows, targets = [], []
+    for net, layers in lengths.items():
+        if net not in caps or net.startswith("clk") or sum(layers.values()) < args.min_length:
+            continue
+        rows.append([layers.get(layer, 0.0) for layer in LAYERS])
+        targets.append(caps[net])
+    if len(rows) < 1000:
+        sys.exit(f"rc_fit: only {len(rows)} nets matched between the DEF and the SPEF")
+    matrix = np.array(rows)
+    target = np.array(targets)
+    fit = np.linalg.lstsq(matrix, target, rcond=None)[0]
+    if np.any(fit <= 0):
+        sys.exit(f"rc_fit: a non-positive capacitance came out of the fit: {fit}")
+    platform = matrix.dot([PLATFORM_C[layer] for layer in LAYERS])
+    fitted = matrix.dot(fit)
+    before = np.percentile(target / platform, [50, 95, 99])
+    after = np.percentile(target / fitted, [50, 95, 99])
+    print("# Generated by flow/rc_fit.py; do not edit. Regenerate with:")
+    print(f"#   python3 flow/rc_fit.py DEF SPEF --run '{args.run}' --min-length {args.min_length:g}")
+    print(f"# Layout: {args.run}")
+    print(f"# Fit over {len(rows)} signal nets of at least {args.min_length:g} um,"
+          f" {matrix.sum():.0f} um of wire.")
+    print("# Extracted over estimated capacitance per net, median / 95th / 99th percentile:")
+    print(f"#   platform values {before[0]:.3f} / {before[1]:.3f} / {before[2]:.3f},"
+          f" fitted values {after[0]:.3f} / {after[1]:.3f} / {after[2]:.3f}")
+    print("# layer: wire um, fitted fF/um (platform fF/um)")
+    for index, layer in enumerate(LAYERS):
+        print(f"#   {layer}: {matrix[:, index].sum():.0f} um, {fit[index]:.4f} ({PLATFORM_C[layer]:.4f})")
+    print("# Units as in the platform's setRC.tcl; the resistance stays at its value.")
+    resistance = {"M2": "4.62311E-02", "M3": "3.63251E-02", "M4": "2.03083E-02",
+                  "M5": "1.93005E-02", "M6": "1.18619E-02", "M7": "1.25311E-02"}
+    for index, layer in enumerate(LAYERS):
+        print(f"set_layer_rc -layer {layer} -resistance {resistance[layer]} -capacitance {fit[index]:.5E}")
+
+
+if __name__ == "__main__":
+    main()
