@@ -297,10 +297,12 @@ the single view, which covers every sign-off check as follows.
        passes the same edge whether its enable or its test enable opens it,
        so the clock arrivals are the same as in ``shift``.
    * - ports
-     - same budgets
+     - same budgets; in the routing stage every input's minimum delay is
+       10 ps lower (below)
      - ``shift`` gives every port 40% of 10 ns, while the flow gives the
        ``func`` budgets, which leave far less of a shorter cycle. Minimum
-       delays are 0 in both.
+       delays are 0 in both at sign-off, and -10 ps for inputs in the
+       routing stage.
    * - resets
      - synchronized resets as in sign-off
      - ``test_mode`` at 1 makes the reset ports ordinary inputs timed by
@@ -316,6 +318,28 @@ would time ``scan_en`` and ``test_mode`` against the 1,120 ps clock with a
 for it (33.7 ps of setup on a trial at global route). The flow's view
 therefore gives them the whole cycle (input delay 0), which is still
 stricter than ``shift`` at 10 ns.
+
+Input hold needs a margin of its own. An input's hold path runs from the
+reference register's early clock arrival to a capture register's late
+arrival, and the two share no clock path that pessimism removal could credit.
+In the release run such paths lost more hold between global route and the
+extracted layout than register paths did: the scan chains' heads had at least
+11.5 ps at global route (repaired to the 10 ps margin) and -3.1 ps at
+sign-off at ``FF``, a loss of at least 14.6 ps against 9.6 ps at most on the
+register paths measured earlier. The routing stage therefore sets
+``::flow_port_hold_margin`` to 10 ps, and the ``func`` constraints then lower
+every input's minimum delay by it, so that hold repair leaves 20 ps on input
+paths. Sign-off never sets the variable and reads minimum delays of 0.
+
+Wire capacitance in the routing stage comes from a fit to sign-off's
+extraction of the release layout (``flow/rc_fit.py``, which writes
+``flow/rc_calibration.tcl`` with the fit in its header). The platform's
+values put M7 27% and M5 8% under the extraction and M6 12% over it. The fit
+moves the median of extracted over estimated capacitance only from 1.013 to
+1.023; the spread per net stays (99th percentile 1.32, long M5 nets up to
+1.36), so slew is repaired at global route to 20% under its limit, and
+drivers still over the limit after extraction move to SLVT in the finishing
+stage, which changes no wire.
 
 Size
 ----

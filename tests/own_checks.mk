@@ -87,12 +87,18 @@ case_scan_shift:
 case_fourstate:
 	$(call expect_failure,fourstate,bash tests/fourstate/run.sh --bad-input,fourstate: FAIL)
 
+# The LVT tree alone stays inside the limits on the rebuilt tree (331.7 ps,
+# 42.2 ps at SS_EOL on the release layout), so the case also reads the final
+# extraction with the clock nets' resistance and capacitance 1.5 times over.
+CASE_SPEF_FROM ?= $(BUILD_DIR)/$(FINAL_STAGE).spef
+
 case_clocks:
 	@mkdir -p $(CASE_DIR)
 	GCT_ODB=$(CHECK_ODB) GCT_CASE_ODB=$(CASE_DIR)/clock_weak_driver.odb \
 		$(CHECK_OPENROAD) tests/cases/clock_weak_driver.tcl
-	$(call expect_failure,clocks,GCT_ODB=$(CASE_DIR)/clock_weak_driver.odb GCT_CHECK_DIR=$(CASE_DIR) \
-		GCT_MODE=func GCT_CORNER=SS_EOL $(CHECK_OPENROAD) tests/clock_checks.tcl,FAIL func SS_EOL clk: [0-9]+ tree pins over 45 ps)
+	$(PYTHON) tests/cases/clock_spef_scaled.py $(CASE_SPEF_FROM) $(CASE_DIR)/clock_heavy_wires.spef 1.5
+	$(call expect_failure,clocks,GCT_ODB=$(CASE_DIR)/clock_weak_driver.odb GCT_SPEF=$(CASE_DIR)/clock_heavy_wires.spef \
+		GCT_CHECK_DIR=$(CASE_DIR) GCT_MODE=func GCT_CORNER=SS_EOL $(CHECK_OPENROAD) tests/clock_checks.tcl,FAIL func SS_EOL clk: [0-9]+ tree pins over 45 ps)
 
 case_trunk:
 	@mkdir -p $(CASE_DIR)
