@@ -25,7 +25,7 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 # sign-off parasitics (SS_EOL.spef, FF.spef) to repair against. Without it
 # the round reads the finishing stage's own extraction.
 ECO_SPEF ?=
-ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/eco_slew.tcl flow/slew_vt.tcl flow/finish.tcl $(BACKEND_COMMON) \
+ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/slew_vt.tcl flow/finish.tcl $(BACKEND_COMMON) \
     $(if $(ECO_SPEF),$(ECO_SPEF)/SS_EOL.spef $(ECO_SPEF)/FF.spef)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco_route.odb $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 

@@ -192,6 +192,8 @@ if {$violations > 0} {
   utl::error FLW 109 "ECO detailed route left $violations violations"
 }
 
-# Slew on the new routes
-source $flow_dir/eco_slew.tcl
+# The finishing stage, run on this database, moves the drivers of nets that
+# its extraction still puts over the slew limit to SLVT (flow/slew_vt.tcl).
+# The round itself saves the routed database unextracted, since OpenRCX
+# rewrites the wires in the database as it extracts.
 write_db $build_dir/7_eco_route.odb

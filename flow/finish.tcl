@@ -1,6 +1,7 @@
 # Fill, final checks, final views, GDS and layout picture
 
-source [file join [file dirname [info script]] common.tcl]
+set finish_script [file normalize [info script]]
+source [file join [file dirname $finish_script] common.tcl]
 
 set source_odb $build_dir/5_route.odb
 if {[info exists ::env(GCT_FINISH_FROM)]} {
@@ -20,21 +21,60 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics of the routed layout
-# One set of extraction rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${final_name}.spef
-read_spef -corner SS_EOL $build_dir/${final_name}.spef
-read_spef -corner FF $build_dir/${final_name}.spef
-
 # Slew on the extracted layout
 # The global routes' estimate puts a net's capacitance up to a third under
 # the extraction's (per-net spread in flow/rc_calibration.tcl), so a few nets
-# that the routing stage repaired to 20% under the limit still come out over
-# it. Their drivers move to SLVT in place, which leaves every wire as routed,
-# before the fill, so that the fillers beside them take the SLVT flavor.
-source $flow_dir/slew_vt.tcl
+# that the routing stage repaired to 20% under the limit can still come out
+# over it. Their drivers move to SLVT in place, which leaves every wire as
+# routed (flow/slew_vt.tcl). OpenRCX rewrites the wires in the database as it
+# extracts (saved so, a trial layout read 79,623 router DRC markers), so the
+# swaps are found in a session of their own on the routed database and
+# applied here, before the fill, so that the fillers beside the swapped cells
+# take the SLVT flavor.
+if {[info exists ::env(GCT_SLEW_SWAPS)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/${final_name}_slew.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/${final_name}_slew.spef
+  }
+  source $flow_dir/slew_vt.tcl
+  set channel [open $::env(GCT_SLEW_SWAPS) w]
+  foreach swap $::slew_vt_swaps {
+    puts $channel $swap
+  }
+  close $channel
+  exit
+}
+set swap_file $build_dir/${final_name}_slew_swaps.txt
+file delete $swap_file
+set ::env(GCT_SLEW_SWAPS) $swap_file
+set ::env(GCT_FINISH_FROM) $source_odb
+set ::env(GCT_FINISH_NAME) $final_name
+if {[catch {exec [info nameofexecutable] -no_splash -threads $thread_count -exit $finish_script \
+    >@ stdout 2>@ stderr} message]} {
+  utl::error FLW 95 "slew session failed: $message"
+}
+unset ::env(GCT_SLEW_SWAPS)
+if {![file exists $swap_file]} {
+  utl::error FLW 96 "slew session wrote no $swap_file"
+}
+set channel [open $swap_file]
+set swaps [split [string trim [read $channel]] "\n"]
+close $channel
+foreach swap $swaps {
+  if {$swap eq ""} {
+    continue
+  }
+  lassign $swap name master
+  set inst [$block findInst $name]
+  set new_master [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $new_master eq "NULL"} {
+    utl::error FLW 97 "cannot apply slew swap '$swap'"
+  }
+  $inst swapMaster $new_master
+}
+utl::info FLW 98 "[llength [lsearch -all -not $swaps {}]] slew swaps applied from $swap_file"
 
 # Fill
 # Plain fillers only, in both flavors, since the placer fills beside SLVT
@@ -66,6 +106,15 @@ write_db $build_dir/${final_name}.odb
 write_def $build_dir/${final_name}.def
 write_verilog -remove_cells {FILLER*} $build_dir/${final_name}.v
 write_sdc $build_dir/${final_name}.sdc
+
+# Parasitics of the routed layout
+# One set of extraction rules serves both corners. The database is saved
+# above, since the extraction rewrites its wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/${final_name}.spef
+read_spef -corner SS_EOL $build_dir/${final_name}.spef
+read_spef -corner FF $build_dir/${final_name}.spef
 
 
 # Tree walk

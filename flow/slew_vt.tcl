@@ -5,9 +5,13 @@
 # footprint and pins, which needs no new placement or routing, so the
 # extraction stays valid. Up to three passes; clock cells are SLVT already
 # and stay as they are. A pin that is still over the limit is warned about
-# and left to sign-off, which judges it.
+# and left to sign-off, which judges it. ::slew_vt_swaps lists each swap as
+# {instance master}. OpenRCX rewrites the wires in the database as it
+# extracts, so a caller that saves the layout applies the list in a session
+# that has not been extracted (flow/finish.tcl).
 
 set block [ord::get_db_block]
+set ::slew_vt_swaps {}
 
 proc slew_violators {} {
   with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
@@ -49,6 +53,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       continue
     }
     $inst swapMaster $new_master
+    lappend ::slew_vt_swaps [list $name $faster]
     utl::info FLW 113 "$name: $master to $faster for slew"
     incr count
   }
