@@ -261,10 +261,132 @@ serves the 75 ps limit at ``SS_EOL``. A placement that kept none of those buffer
 (``-keep_resize_below_overflow 0``) needed 12,303 buffers from
 ``repair_design`` afterwards, against 9,382 in all with them kept, and
 ended at -770 ps of setup against +75 ps, so the placer's buffers stay. The
-repair margins are 10% under the limit at placement and 15% at global route,
-which the extraction shows to be needed. Hold buffers fell with the chain
+repair margins were 10% under the limit at placement and 15% at global route
+in these runs, which the extraction shows to be needed; the second round
+(below) raised the global-route margin to 20%. Hold buffers fell with the chain
 order and the new tree. The 912 tie cells are one per constant pin, most of
 them the unused set input of an asynchronous-reset flop.
+
+Second round
+------------
+
+The release 1.0 run left FF hold (7 ``scan_in`` paths) and data transition
+(46 pins) open at sign-off, and the trunk and clock-check bad input open
+among the own checks. A second round took each at its cause in the routing
+and finishing stages only, so that the tree database stayed the release's:
+a candidate (commit d7e452a's routing and finishing scripts, run by hand at
+eight threads on a copy of the release 1.0 build's ``4_cts.odb``) and the
+release 1.1 run (``runs/release_1_1.rst``), whose synthesis, placement and
+tree outputs were byte-identical to release 1.0's and whose routed and
+finished databases were identical to the candidate's.
+
+Input hold. The seven misses ran from a ``scan_in`` port to its chain head.
+An input's hold path runs from the reference register's early clock arrival
+to the capture register's late one, with no common clock path for pessimism
+removal to credit, and these paths had at least 11.5 ps at global route
+(none of them among the 400 worst at ``FF`` in ``5_route_hold_gr.rpt``, whose
+last entry read 11.5 ps) and -3.1 ps at sign-off, a loss of at least
+14.6 ps against 9.6 ps at most on register paths. The flow's own view on the
+release layout gave the same miss (-3.16 ps with ``SS_EOL`` and ``FF``
+loaded, -3.12 ps with ``FF`` alone), so the reference register that each
+view picks was not the cause. The ``func`` constraints now lower every
+input's minimum delay by ``::flow_port_hold_margin``, which only the routing
+stage sets (10 ps), so that hold repair leaves 20 ps on input paths. That
+took 841 hold buffers at global route against 751, and hold at ``FF`` from
+-3.1 to +5.3 ps at sign-off.
+
+Data transition, fourth attempt. The 46 pins sat on long nets driven by
+small repair buffers (``place15925``, a BUFx3, drives 52 um of mostly M5 to
+two loads). A fit of each net's extracted capacitance to its routed length
+per layer over 16,608 signal nets of the release layout
+(``flow/rc_fit.py``) put the platform's per-layer values close on average
+(median ratio of extracted to estimated capacitance 1.013) but 27% low on
+M7 and 8% low on M5, with a wide spread per net: 95th percentile 1.21, 99th
+1.33, and 1.36 on the worst nets. The fitted values now feed the routing
+stage's estimate (``flow/rc_calibration.tcl``, generated), slew is repaired
+to 20% under the limit instead of 15% (25% would have covered 5,371 pins of
+the release layout), and the finishing stage extracts the routed database
+in a session of its own, moves the driver of each net still over the limit
+from LVT to the SLVT cell of the same footprint, and applies those swaps to
+the unextracted database before the fill. At global route the repair found
+1,251 nets over its target and inserted 2,045 buffers in 1,050 nets (1,280
+in 664 before). After extraction 3 pins were over the limit, and two swaps
+cleared them:
+
+.. code-block:: text
+
+   [INFO FLW-0112] pass 1: 3 pins over the slew limit
+   [INFO FLW-0113] wire24395: BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for slew
+   [INFO FLW-0113] wire33548: BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for slew
+   [INFO FLW-0112] pass 2: 0 pins over the slew limit
+   [INFO FLW-0098] 2 slew swaps applied from .../6_final_slew_swaps.txt
+
+Sign-off then read no pin over 75 ps, the worst at 74.5 ps
+(``_59877_/B``), which leaves 0.5 ps.
+
+Extraction rewrites the wires. The first version of the finishing step
+extracted the database and then saved it, and the router's checker read
+79,623 markers on that layout (10,000 each of shorts, spacing and end-of-line
+rules) against 446 once the swaps came from a separate session. OpenRCX
+reorders each net's wire in the database as it extracts (one net went from
+31 wire elements to 6). The ECO round had done the same: it extracted,
+swapped and then saved ``7_eco_route.odb``, and the release 1.0 build's
+``7_eco`` read 80,003 checker markers against 459 on ``6_final``. The round
+now saves its database unextracted and leaves the swaps to the finishing
+stage.
+
+Trunk guides. Global routing gave ``clk_trunk_west_1_2_net`` 10 um on M4
+where M6 was full along the ribs' row, and the detailed router changed
+tracks of M6 wires through short M5 pieces on other nets. Before detailed
+routing each trunk net's guides below M6 are now cut to the gcells of its
+own pins, and every other box goes to M6 and M7 both (423 boxes moved,
+4,671 pin-access boxes kept). Wire below M6 beyond pin access fell from
+14.92 um and 35 vias on 12 nets to 5.12 um and 8 vias on 3 nets. The rest
+are M5 runs between the M5 power straps on the way to tap buffer inputs:
+3.90 um at x 30.444 um on ``clk_trunk_rib_north_0_6_net``, 3 um short of the
+pin of ``clk_tap_north_0_6_1``, 1.02 um on ``clk_trunk_rib_north_2_2_net``
+and 0.04 um on ``clk_trunk_rib_south_2_2_net``. The power grid holds one
+M6-M7 and one M7-M8 via per rail in that window, and why the router left M7
+there was not found.
+
+Clock checks' bad input. The LVT tree alone read 331.7 ps and 42.2 ps on
+the release layout, inside the limits, so the case now also reads the final
+extraction with the resistance and capacitance of every ``clk*`` net 1.5
+times over (``tests/cases/clock_spef_scaled.py``). On the release 1.0
+layout that failed the check on all three limits: 40 tree pins over 45 ps
+(worst 72.9 ps), insertion 399.0 ps and skew 83.0 ps at ``SS_EOL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - source
+   * - hold at ``FF``, worst
+     - -3.1 ps on 7 endpoints
+     - +5.3 ps
+     - sign-off
+   * - hold buffers at global route
+     - 751
+     - 841
+     - route log
+   * - pins over 75 ps at ``SS_EOL``
+     - 46, worst 87.7 ps
+     - 0, worst 74.5 ps
+     - sign-off
+   * - buffers from slew repair at global route
+     - 1,280 + 21
+     - 2,045 + 31
+     - route log
+   * - trunk wire below M6 beyond pin access
+     - 14.92 um, 35 vias, 12 nets
+     - 5.12 um, 8 vias, 3 nets
+     - own check
+   * - router checker markers on the filled layout
+     - 459
+     - 446
+     - finishing log
 
 Not run
 -------

@@ -209,3 +209,39 @@ What failed or was not checked
 - ``make signoff`` still judges ``6_final``. Its target, the pending rows
   for the ECO round and for hold at ``FF``, and the README were not changed
   in this work.
+
+Extraction inside the round
+---------------------------
+
+In release 1.0 the round extracted its routed database, moved slew
+violators' drivers to SLVT and then saved ``7_eco_route.odb``. OpenRCX
+reorders each net's wire in the database as it extracts, so the saved
+database held the extractor's version of every wire, and the router's
+checker read 80,003 markers on ``7_eco`` of the release 1.0 build against
+459 on its ``6_final``. The round now saves its database unextracted, and
+the finishing stage, which it runs on that database, finds the slew swaps in
+a session of its own (``flow/finish.tcl``, ``flow/slew_vt.tcl``;
+``runs/closure.rst``, Second round).
+
+The round on the release 1.1 layout
+-----------------------------------
+
+The round was run by hand (``flow/eco.tcl``, then ``flow/finish.tcl`` on
+its database, four threads, commit d7e452a) on a copy of the release 1.1
+layout, which passes sign-off. It had nothing to repair at sign-off's bars,
+but its own margins changed 2,127 cells, and it cleared the wires of all
+58,412 nets and routed them again with no violation. The finishing stage's
+extraction then read 139 pins over 75 ps at ``SS_EOL`` and 119 after 20
+drivers moved to SLVT, mostly on the round's own long-wire buffers
+(``wire34189``, ``wire34270`` and others):
+
+.. code-block:: text
+
+   [INFO FLW-0102] 2127 cells added, resized or moved; wires of 58412 nets cleared
+   [INFO FLW-0103] ECO detailed route: 0 violations left, in 7_eco_drc.rpt
+   [INFO FLW-0112] pass 1: 139 pins over the slew limit
+   [INFO FLW-0112] pass 2: 119 pins over the slew limit
+   [INFO FLW-0114] 20 drivers moved to SLVT; 119 pins still over the slew limit
+
+``make signoff`` therefore keeps judging ``6_final``, and the round stays
+open (``signoff/pending``).
