@@ -322,7 +322,7 @@ stricter than ``shift`` at 10 ns.
 Input hold needs a margin of its own. An input's hold path runs from the
 reference register's early clock arrival to a capture register's late
 arrival, and the two share no clock path that pessimism removal could credit.
-In the release run such paths lost more hold between global route and the
+In the release 1.0 run such paths lost more hold between global route and the
 extracted layout than register paths did: the scan chains' heads had at least
 11.5 ps at global route (repaired to the 10 ps margin) and -3.1 ps at
 sign-off at ``FF``, a loss of at least 14.6 ps against 9.6 ps at most on the
@@ -332,7 +332,7 @@ every input's minimum delay by it, so that hold repair leaves 20 ps on input
 paths. Sign-off never sets the variable and reads minimum delays of 0.
 
 Wire capacitance in the routing stage comes from a fit to sign-off's
-extraction of the release layout (``flow/rc_fit.py``, which writes
+extraction of the release 1.0 layout (``flow/rc_fit.py``, which writes
 ``flow/rc_calibration.tcl`` with the fit in its header). The platform's
 values put M7 27% and M5 8% under the extraction and M6 12% over it. The fit
 moves the median of extracted over estimated capacitance only from 1.013 to

@@ -164,3 +164,33 @@ whose scripts and RTL the run used.
      - 0 (router), 0 judged (deck)
      - 7,952
      - ``release.rst``
+   * - second-round candidate: input hold margin, fitted wire capacitance, 20% slew margin, trunk guides, slew swaps after extraction
+     - d7e452a's routing and finishing scripts, on the release 1.0 build's ``4_cts.odb``
+     - 6_final, sign-off ``timing`` group only
+     - +31.0 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 (router), 446 (checker)
+     - 8,029.9
+     - ``closure.rst``
+   * - ECO round on the release 1.1 layout
+     - d7e452a, run by hand on a copy
+     - ``7_eco`` GDS, the flow's own extraction
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 (router)
+     - 
+     - ``eco.rst``
+   * - release 1.1 (``make signoff``)
+     - d7e452a (clone made at 2a3a40a, advanced before the finishing stage)
+     - 6_final, views, sign-off, own checks
+     - +31.0
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 8,029.9
+     - ``release_1_1.rst``

@@ -24,54 +24,52 @@ to more than 0.1 point away from 52%.
 
 ## Status
 
-Release 1.0 is commit 394a7b6 (tag `v1.0`). It is **not signed off**. Its
-release run was `make signoff FINAL_STAGE=6_final THREADS=8
-SIGNOFF_ARGS=--record` on a clean checkout of that commit, recorded in
-`runs/release.rst`, and every figure below comes from it unless marked.
-The signoff command gave SIGNOFF OPEN (25 checks passed, `slack` and
-`electrical` open), and `signoff run signoff/gemlik_ct.toml -D
-stage=6_final --release` gave SIGNOFF FAIL (26 passed; `slack` and
-`electrical` failed, since the release bars allow nothing open). The open items with their
-figures and causes stand in `signoff/pending`. At that commit `make signoff`
-judged the ECO round's database by default; the round made data transition
-worse, so the release judged `6_final`, and `FINAL_STAGE` now defaults to it.
+Release 1.1 is commit d7e452a (tag `v1.1`). **The signoff command signs it
+off**: its release run, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a
+clean clone (record in `runs/release_1_1.rst`), gave SIGNOFF PASS with 27
+checks passed, and every figure below comes from that run unless marked.
+RELEASE_VERDICT Three of the project's own checks stay open, each in
+`signoff/pending` with its best figure and cause: trunk wire below M6, the
+ECO round, and the accuracy of the hand-off Liberty models. Release 1.0
+(commit 394a7b6, `runs/release.rst`) was SIGNOFF OPEN on FF hold and data
+transition, which the routing and finishing stages now close at their cause
+(`runs/closure.rst`, Second round).
 
 | target | specification | measured | met |
 |---|---|---|---|
-| `signoff run` (every check, both modes, `SS_EOL`, `TT`, `FF`) | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, `slack` and `electrical` open | no |
-| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +21.2 ps in `func`, +905.5 ps in `shift` (sign-off) | yes |
-| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` +30.0 ps; `FF` -3.1 ps on 7 of 17,669 endpoints, all from a `scan_in` port to the head of its chain, 14.3 ps in all (sign-off) | no |
-| data transition | 75 ps | 46 pins over at `SS_EOL`, worst 87.7 ps, mostly the table's background-write data (sign-off) | no |
-| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 287.5, 220.3, 196.0 ps (own check) | yes |
-| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 51.9, 43.7, 41.2 ps (own check) | yes |
-| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 41.7, 38.5, 38.8 ps (own check) | yes |
-| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 14.9 um and 35 vias on 12 of 187 trunk nets (own check) | no |
+| `signoff run` (every check, both modes, `SS_EOL`, `TT`, `FF`) | SIGNOFF PASS | SIGNOFF PASS, 27 passed | yes |
+| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +31.0 ps in `func`, +903.9 ps in `shift` (sign-off) | yes |
+| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` +31.5 ps, `TT` +14.6 ps, `FF` +5.3 ps, both modes (sign-off) | yes |
+| data transition | 75 ps | no pin over, worst 74.5 ps at `SS_EOL` (sign-off) | yes |
+| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 291.1, 223.2, 198.5 ps (own check) | yes |
+| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 48.3, 40.4, 38.2 ps (own check) | yes |
+| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 42.5, 39.4, 39.7 ps (own check) | yes |
+| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 5.12 um and 8 vias on 3 of 187 trunk nets (own check) | no |
 | routing, shorts and opens, LVS, GDS | clean | 0 router violations, 0 overflow; sign-off `routing`, `lvs` and `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
 | antennas | none | the kit has no antenna rules (sign-off N/A) | n/a |
-| static IR drop per rail | 2% | VDD 1.61%, VSS 1.59% with the bump plan (own check); 0.25% from sign-off, fed over every M9 strap | yes |
-| SLVT share | at most 25% of cells | 2.58% of cells, 4.54% of cell area (own check) | yes |
-| outline | 1.4:1 at 52%, die at most 40,940 um2 | core 234.09 x 167.40 um, die 40,940 um2 (sign-off goal met), 56.52% after routing | yes |
-| cells | about 50,000 instances routed | 39,184 at synthesis, 55,897 placed standard cells with taps and buffers (FIFO_DEPTH 8) | see below |
+| static IR drop per rail | 2% | VDD 1.61%, VSS 1.59% with the bump plan (own check); sign-off `ir` passes, fed over every M9 strap | yes |
+| SLVT share | at most 25% of cells | 2.63% of cells, 4.55% of cell area (own check) | yes |
+| outline | 1.4:1 at 52%, die at most 40,940 um2 | core 234.09 x 167.40 um, die 40,940 um2 (sign-off goal met), 56.72% after routing | yes |
+| cells | about 50,000 instances routed | 39,184 at synthesis, 56,765 placed standard cells with taps and buffers (FIFO_DEPTH 8) | see below |
 | sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
-| function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass; lines 100%, branches 99.7%; mutants 29 of 30 and 19 of 20 | yes |
+| function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass (sign-off) | yes |
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
-| hand-off views read back | every view reads, models match the flat timing | every view reads back; the Liberty models are optimistic at 53 of 56 port comparisons, up to 310 ps in output hold (own check) | no |
+| hand-off views read back | every view reads, models match the flat timing | every view reads back; the Liberty models are optimistic at 53 of 56 port comparisons, up to 307.5 ps in output hold (own check) | no |
 
-The routed block holds 55,897 standard cells (24,921 logic, 8,274 flops,
-21,676 buffers and inverters, 1,026 clock cells) and 5,145 taps, more than the plan's
-50,000, mostly buffers for the 75 ps transition limit and for hold.
-FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout fits
-the frozen outline at 56.5%. `make buffer_report` gives the buffers by
-origin, and `runs/closure.rst` compares them with the first full pass.
+The routed block holds 56,765 standard cells (24,921 logic, 8,274 flops,
+22,544 buffers and inverters, 1,026 clock cells) and 5,145 taps, more than
+the plan's 50,000, mostly buffers for the 75 ps transition limit and for
+hold. FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout
+fits the frozen outline at 56.7%. `make buffer_report` gives the buffers by
+origin (17,961 in all, 5,078 of them for hold).
 
-In the release run, five of the six own checks failed on their bad inputs as
-they must. The clock checks passed theirs, since the rebuilt tree has room
-for a weak root, and stay open in `signoff/pending` with the other misses.
-Power from the bench's sustained workload (`make power`, release database
-and sign-off's parasitics) is 46.5 mW at `TT` and 44.1 mW at `SS_EOL`, of
-which 25.4 mW is the ten macros, an estimate from their typical-only view.
-With that activity and 3 mW in every macro, the own IR check read 0.40% on
-VDD and 0.38% on VSS.
+In the release run every own check's bad input failed it as it must, and
+`make signoff` ended with status 1 from the two open own checks (trunk and
+views). Power from the bench's sustained workload (`make power`, release
+database and sign-off's parasitics) is 46.6 mW at `TT` and 44.2 mW at
+`SS_EOL`, of which 25.4 mW is the ten macros, an estimate from their
+typical-only view. With that activity and 3 mW in every macro, the own IR
+check read 0.40% on VDD and 0.38% on VSS.
 
 ## Layout of the repository
 
@@ -102,7 +100,7 @@ counts as signed off.
 of its inputs changes. `make signoff` rebuilds everything from a clean
 checkout: libraries, synthesis, scan, floorplan, power grid, placement,
 clock tree with the scan chains reordered by leaf driver, routing, finishing
-with GDS, the ECO round (`7_eco`), and the hand-off views. It then runs
+with GDS, and the hand-off views. It then runs
 `signoff run signoff/gemlik_ct.toml` (both modes at `SS_EOL`, `TT` and `FF`)
 and, beside it, the project's own checks (scan shift through every chain,
 four-state simulation, clock transition, insertion and skew in both modes
@@ -110,7 +108,8 @@ at every corner, trunk layers, utilization and SLVT share, IR drop with the
 bump plan), each own check's bad input, the read-back of the views and the
 buffer report. The timing reports (`make reports`) and the workload power
 (`make power`) follow, since they read sign-off's parasitics.
-`FINAL_STAGE=6_final` judges the layout without the ECO round. The views
+`FINAL_STAGE=7_eco` runs the ECO round (`make eco`) and judges its database
+instead, which is not recommended (`runs/eco.rst`). The views
 and the chip team's notes are described in the Gemlik-CT integration notes.
 
 ## Tests
