@@ -10,14 +10,21 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is not signed off. The figures here come from the release run,
-``make signoff FINAL_STAGE=6_final THREADS=8 SIGNOFF_ARGS=--record`` on a
-clean checkout of commit 394a7b6, which judged the finishing stage's
-database ``6_final``. Sign-off returned SIGNOFF OPEN on it, with 25 checks
-passed and ``slack`` and ``electrical`` open (see Open items below). A figure
-that still comes from the first full pass (commit 095e9de, described in the
-run record First full pass) says so, and a figure that no run has produced
-is marked as not available.
+The block is signed off. The figures here come from the release 1.1 run,
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone with an
+empty ``build/``, which judged the finishing stage's database ``6_final``
+(``FINAL_STAGE`` at its default). Sign-off returned SIGNOFF PASS on it, with
+27 checks passed. The clone was made at commit 2a3a40a and was
+fast-forwarded to commit d7e452a while the routing stage ran. That step
+changed only the finishing and ECO scripts and the pending list, so the
+finishing stage, the views and everything after them ran from d7e452a, and
+synthesis, placement and the clock tree gave the same files as release 1.0
+(commit 394a7b6). ``make signoff`` itself ended with status 1 because two
+of the project's own checks failed, the trunk check and the read-back of the
+views. Both are on the list of open items below. A figure from another run
+names that run (the first full pass is commit 095e9de, described in the run
+record First full pass), and a figure that no run has produced is marked as
+not available.
 
 Outline and pins
 ----------------
@@ -26,10 +33,11 @@ The origin is the southwest corner of the die, and every instance keeps the
 same pin map, since the eight are copies of one abstract. Signal pins are at
 the die edge on M4 (west and east), M5 (north) and M7 (south). The table
 below is written from the abstract by ``doc/pin_map.py``, so it matches the
-layout and not a plan. The release run's abstract is byte for byte the
-first full pass's. After a new run, ``python3 doc/pin_map.py
-build/gemlik_ct/views/gemlik_ct.lef --source "..."`` writes it again, with
-the run named in ``--source``.
+layout and not a plan. The release 1.1 run's abstract (commit d7e452a) is
+byte for byte the same as release 1.0's and the first full pass's, and the
+script run on it gives the table below unchanged. After a new run,
+``python3 doc/pin_map.py build/gemlik_ct/views/gemlik_ct.lef --source "..."``
+writes it again, with the run named in ``--source``.
 
 .. include:: pin_map.rst
 
@@ -68,10 +76,10 @@ needs no phase relation between them.
 
 The block builds its own clock tree from the ``clk`` pin. Every clock gate
 is cloned so that each copy drives its registers directly, and registers
-without a gate hang on free buffers at the same level. In the release run
-the tree stage reported 49 clock gates with 621 clones and 131 free buffers
-as leaf drivers. The tree is described in the Gemlik-CT specification
-(Clocking).
+without a gate hang on free buffers at the same level. In the release 1.1
+run the tree stage reported 49 clock gates with 621 clones and 131 free
+buffers as leaf drivers, the same tree as release 1.0's. The tree is
+described in the Gemlik-CT specification (Clocking).
 
 The chip's clock spine must deliver ``clk`` to each instance's pin early
 enough that the block's registers see the edge at the same time as the
@@ -81,7 +89,7 @@ against the mean insertion delay below. The earliest and latest sinks show
 the spread inside the block, and the timing model carries its own minimum
 and maximum clock tree paths.
 
-.. list-table:: Insertion delay from the clock pin, release run (ps)
+.. list-table:: Insertion delay from the clock pin, release 1.1 run (ps)
    :header-rows: 1
 
    * - corner
@@ -91,43 +99,46 @@ and maximum clock tree paths.
      - ``pclk`` mean at the registers (sign-off)
      - ``pclk`` earliest and latest sink (own check)
    * - ``SS_EOL``
-     - 243.8
-     - 235.6, 287.5
-     - 206.6, 265.0
-     - 101.0
-     - 108.2, 110.7
+     - 248.7
+     - 242.9, 291.1
+     - 213.4, 268.4
+     - 100.9
+     - 108.4, 110.3
    * - ``TT``
-     - 184.1
-     - 176.6, 220.3
-     - 156.1, 204.3
+     - 188.2
+     - 182.7, 223.2
+     - 161.9, 207.1
      - 71.8
-     - 76.2, 78.7
+     - 76.3, 78.2
    * - ``FF``
-     - 162.1
-     - 154.7, 196.0
-     - 137.6, 182.6
-     - 60.0
-     - 62.9, 65.7
+     - 165.7
+     - 160.3, 198.5
+     - 142.9, 185.0
+     - 59.9
+     - 63.0, 65.6
 
 The mean figures are sign-off's clock arrival over the registers of each
 clock. The earliest and latest sinks come from the project's clock check on
 its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
-are the same in both modes. The timing model's clock tree paths are 13 to
-29 ps shorter than the own check's earliest and latest sinks at every
+are the same in both modes. The timing model's clock tree paths are 13.5 to
+29.5 ps shorter than the own check's earliest and latest sinks at every
 corner, and the difference has not been traced. The latest ``clk`` sink at
-``SS_EOL`` is 287.5 ps (``u_counters.add_word[96]_reg``), inside the
-specification's 350 ps, and the spread over every sink is 51.9 ps against its
+``SS_EOL`` is 291.1 ps (``u_counters.add_word[96]_reg``), inside the
+specification's 350 ps, and the spread over every sink is 48.3 ps against its
 80 ps. The registers that face the ports are closer together. At ``SS_EOL``
-sign-off found all 2,797 of them within 15.1 ps of the mean (the furthest at
-228.7 ps, ``u_ingress0.stored[0]_reg``), inside its 56 ps limit.
+sign-off found all 2,797 of them within 15.2 ps of the mean (the furthest at
+233.5 ps, ``u_ingress0.stored[0]_reg``), inside its 56 ps limit. In the same
+run the clock check was seen to fail on its bad input, which reads the tree
+moved to LVT with the clock nets' parasitics 1.5 times over. It found 42 tree
+pins over 45 ps (worst 74.7 ps) and 406.7 ps of insertion.
 
 The tree was built and timed with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
-(sign-off timing report, release run). A slower edge at the pin adds to the
-insertion delay and to the transitions in the tree, whose worst is 41.7 ps
-at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the spine
-with 2.59 fF at ``SS_EOL``, 2.78 fF at ``TT`` and 3.08 fF at ``FF`` (timing
-models).
+(sign-off timing report, release 1.1 run). A slower edge at the pin adds to
+the insertion delay and to the transitions in the tree, whose worst is
+42.5 ps at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the
+spine with 2.59 fF at ``SS_EOL``, 2.79 fF at ``TT`` and 3.09 fF at ``FF``
+(timing models of the release 1.1 run).
 
 Port budgets
 ------------
@@ -185,12 +196,13 @@ of 0 means that a neighbour's output must not change before the clock
 reaches the block's registers, and that the block's outputs may change
 right after it.
 
-In the release run the worst input path kept 51.0 ps of setup slack
-(``in1_valid``) and the worst output path 130.7 ps (``in1_ready``) at
-``SS_EOL``. The worst output hold slack was 94.2 ps at ``SS_EOL``
-(``prdata[11]``) and 40.9 ps at ``FF`` (``prdata[31]``). Every input met hold
-at ``SS_EOL`` and ``TT``, and at ``FF`` seven ``scan_in`` paths miss it by up
-to 3.1 ps, which is an open item. All of these come from sign-off.
+In the release 1.1 run the worst input path kept 59.9 ps of setup slack
+(``in1_valid``) and the worst output path 129.8 ps (``in1_ready``) at
+``SS_EOL``. The worst output hold slack was 95.4 ps at ``SS_EOL`` and
+41.1 ps at ``FF``, both at ``prdata[31]``. Every input met hold at every
+corner, the worst by 7.7 ps at ``FF`` (``scan_in[1]`` into the head of its
+chain), so the ``scan_in`` pins keep the hold budget of 0 like every other
+input. All of these come from sign-off.
 
 The budgets assume the following of the neighbours and the chip:
 
@@ -247,9 +259,12 @@ At power-up the chip should:
 
 Both clocks must run while either reset is low, because the bridge and the
 core finish or abandon their handshake only by seeing each other's signals
-through synchronizers. The number of cycles from the release of ``rst_n`` to
-``in0_ready`` has not been measured in a run, and is not given here beyond
-the 256 cycles of the clear pass and the two synchronizer stages.
+through synchronizers. In the release 1.1 run the sign-off bench saw
+``in0_ready`` rise 258 ``clk`` cycles after the first ``clk`` edge at which
+``rst_n`` was high, in every test on the RTL and in the gate-level
+simulation of the final netlist. That is the 256 cycles of the clear pass
+and the two synchronizer stages. A release close to a ``clk`` edge can add a
+cycle, since the first synchronizer stage may resolve either way.
 
 Scan
 ----
@@ -260,12 +275,15 @@ driver follow each other. Each chain keeps its cells and its first and last
 cell through the reordering. The chains hold all 8,274 flops of the block,
 and no chain crosses clocks. The reordered chain list of the build
 (``4_cts_scan_chains.txt``) gives the order, clock and polarity of every
-cell. In the release run's netlist view (``gemlik_ct.v``) each
-``scan_in`` pin reaches the first cell of its chain, each cell's output the
-next cell's scan input and the last cell ``scan_out``, in the order of that
-list and through buffers only.
+cell, and the release 1.1 run's list is the same file as release 1.0's. A
+trace of the release 1.1 run's netlist view (``gemlik_ct.v``) against that
+list found that each ``scan_in`` pin reaches the first cell of its chain,
+each cell's output the next cell's scan input and the last cell
+``scan_out``, in the order of the list and through buffers only. For the 888
+flops with asynchronous set and reset the scan input is the multiplexer in
+front of the flop.
 
-.. list-table:: Scan chains, release run
+.. list-table:: Scan chains, release 1.1 run
    :header-rows: 1
 
    * - chain
@@ -311,8 +329,8 @@ cell. Every chain has an even number of cells, so a bit leaves a chain with
 the polarity it entered with. Loading every chain takes 1,170 ``clk``
 cycles, and chain 7 takes 84 ``pclk`` cycles. The two clocks may shift
 together or one at a time. The project's shift check passed on every chain
-in the release run, on the netlist of ``6_final`` with the reordered chain
-list, with each clock alone and with both together.
+in the release 1.1 run, on the netlist of ``6_final`` with the reordered
+chain list, with each clock alone and with both together.
 
 Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_en`` at
 0 with ``test_mode`` at 1) has not been timed at any frequency.
@@ -367,69 +385,69 @@ resistance are in neither analysis.
      - load
      - ``VDD``
      - ``VSS``
-   * - own check, release run
+   * - own check, release 1.1 run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - cells at an activity of 0.1 on every input, propagated, and 3 mW
        in every macro
-     - 1.61% (10.10 mV)
-     - 1.59% (9.99 mV)
-   * - own check with the workload, release run
+     - 1.61% (10.20 mV)
+     - 1.59% (10.00 mV)
+   * - own check with the workload, release 1.1 run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
        in every macro
      - 0.40% (2.50 mV)
-     - 0.38% (2.38 mV)
-   * - sign-off, release run
+     - 0.38% (2.39 mV)
+   * - sign-off, release 1.1 run
      - every M9 strap, ideal
      - ``TT``, 0.7 V
-     - the workload run, 69.1 mW
-     - 0.25% (1.76 mV)
-     - 0.22% (1.54 mV)
+     - the workload run, 69.2 mW
+     - 0.25% (1.77 mV)
+     - 0.22% (1.55 mV)
 
 The own check is the one that follows the bump plan. With the default
 activity it runs on parasitics estimated from placement. Its script then
-reports 79.03 mW of cells and 30.00 mW of macros, while the solver reports
-83.5 mW in all (release run). With the workload the script reports
-18.56 mW of cells and 30.00 mW of macros and the solver 23.2 mW. The two
+reports 79.30 mW of cells and 30.00 mW of macros, while the solver reports
+83.8 mW in all (release 1.1 run). With the workload the script reports
+18.67 mW of cells and 30.00 mW of macros and the solver 23.3 mW. The two
 have not been reconciled yet.
 
-.. list-table:: Block power with the workload's activity, release run (mW)
+.. list-table:: Block power with the workload's activity, release 1.1 run (mW)
    :header-rows: 1
 
    * - group
      - ``TT``
      - ``SS_EOL``
    * - clock tree
-     - 5.82
-     - 5.66
+     - 5.83
+     - 5.67
    * - flops
      - 4.16
      - 3.57
    * - other logic
-     - 11.15
-     - 9.51
+     - 11.27
+     - 9.63
    * - ten SRAM macros (estimate)
      - 25.38
      - 25.38
    * - block (estimate)
-     - 46.52
-     - 44.13
+     - 46.64
+     - 44.24
    * - eight instances (estimate)
-     - 372.1
-     - 353.0
+     - 373.1
+     - 353.9
 
 These figures come from the project's power report (``make power``) on
 ``6_final`` with sign-off's parasitics of each corner. The activity is that
 of the testbench's workload run over its measured window (18,000 records in
 54,000 ``clk`` cycles at 1.12 ns), taken without cell delays, so glitch
 power is left out. Leakage is 1.42 mW of the block's figure at ``TT`` and
-2.35 mW at ``SS_EOL``. The kit ships only a typical view of the SRAM macro,
+2.36 mW at ``SS_EOL``. The kit ships only a typical view of the SRAM macro,
 and the project's ``SS_EOL`` view keeps its power tables, so the macro row
 is the typical view's figure at both corners and is an estimate, and so are
 the totals. Sign-off's power check, over its whole workload run at ``TT``
-and with 3 mW added to each macro, reported 69.07 mW for the block. Power
+and with 3 mW added to each macro, reported 69.16 mW for the block. Power
 at ``FF`` with the workload's activity is not available.
 
 Floorplan keep-outs
@@ -482,15 +500,16 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/gemlik_ct/views/``
-from the database that ``FINAL_STAGE`` names. The release run judged
-``6_final``, the finishing stage's database, and not the ECO round's
-``7_eco``. The ECO round of the same build routed clean, but its own
-extraction left 146 pins over the 75 ps transition limit, where sign-off
-found 46 on ``6_final``. ``manifest.txt`` beside the views lists each file
-with its source database, the commit that made it and its md5. For the
-release run it names ``6_final.odb`` and commit 394a7b6 for every file:
+from the database that ``FINAL_STAGE`` names. The release 1.1 run judged
+``6_final``, the finishing stage's database, and did not run the ECO round.
+A round run by hand on a copy of the release 1.1 layout routed clean, but
+its finishing stage's extraction left 119 pins over the 75 ps transition
+limit after its own SLVT swaps, where sign-off found none on ``6_final``
+(see Open items). ``manifest.txt`` beside the views lists each file with its
+source database, the commit that made it and its md5. For the release 1.1
+run it names ``6_final.odb`` and commit d7e452a for every file:
 
-.. list-table:: Hand-off views, release run (commit 394a7b6)
+.. list-table:: Hand-off views, release 1.1 run (commit d7e452a)
    :header-rows: 1
 
    * - view
@@ -500,7 +519,7 @@ release run it names ``6_final.odb`` and commit 394a7b6 for every file:
    * - layout
      - ``gemlik_ct.gds``
      - ``6_final``, as streamed by the finishing stage
-     - ``c3d3d28aaf26abca40e0dd3a73b6931e``
+     - ``d76782fb5f024fbb044b200b244690a7``
    * - abstract
      - ``gemlik_ct.lef``
      - ``6_final``
@@ -508,50 +527,52 @@ release run it names ``6_final.odb`` and commit 394a7b6 for every file:
    * - timing model, ``SS_EOL``
      - ``gemlik_ct_SS_EOL.lib``
      - ``6_final`` with its SPEF
-     - ``fcf8d752144598b194da7e69509badcf``
+     - ``21f6e8d452395fe813656dc89e25b747``
    * - timing model, ``TT``
      - ``gemlik_ct_TT.lib``
      - ``6_final`` with its SPEF
-     - ``6109a48b1317c583a01e88f8895399eb``
+     - ``b26227523e57b6459159e038cd194ae9``
    * - timing model, ``FF``
      - ``gemlik_ct_FF.lib``
      - ``6_final`` with its SPEF
-     - ``bba6e5c995d8e5b5fbbe0f8b969184eb``
+     - ``5d8426b21a414fbd5979347696b0e0ff``
    * - netlist without supply pins
      - ``gemlik_ct.v``
      - ``6_final``
-     - ``ca343d07efdcc69b7c6a094227302f96``
+     - ``b2f2f54061b8d4b4759e9aa16d68e899``
    * - netlist with supply pins
      - ``gemlik_ct_pg.v``
      - ``6_final``
-     - ``9944834eb734c984fc45dd1fac2f734e``
+     - ``f066acbc3ede6d0805fa145e5dcfd09d``
    * - parasitics, ``SS_EOL``, ``TT``, ``FF``
      - ``gemlik_ct_SS_EOL.spef``, ``gemlik_ct_TT.spef``,
        ``gemlik_ct_FF.spef``
      - ``6_final``
-     - ``d4c4f0158fe118677c5638038294ce09`` (all three)
+     - ``20f0641393c6f56059d22cc7b4ea7ee4`` (all three)
    * - constraints, ``func``
      - ``gemlik_ct_func.sdc``
      - ``6_final``
-     - ``982a212580e91f7d34127f4b977326d3``
+     - ``cab0d8ed6838eb5ce5f025259cada95b``
    * - constraints, ``shift``
      - ``gemlik_ct_shift.sdc``
      - ``6_final``
-     - ``b1112eb07a36ebe4461f2d5209c4e88e``
+     - ``3c057d8f435489384090168ad92eaf8b``
 
-The abstract has the same md5 as the first full pass's, since neither the
-outline nor any pin changed. Every other view differs from that pass's.
+The abstract has the same md5 as release 1.0's and the first full pass's,
+since neither the outline nor any pin changed. Every other view differs from
+release 1.0's.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same parasitics under each corner's name. The timing models were written
 with the ``func`` constraints less ``set_driving_cell``, so the chip's own
 driver is timed into each input.
 
-In the release run every view was read back (``make check_views``). The GDS
-has the LEF's outline and both netlists link with 55,907 instances. Against
-flat timing of the same views, the timing models were up to 34 ps optimistic
-in setup and up to 310 ps in output hold at ``SS_EOL`` (163 ps at ``FF``,
-both at ``in1_ready``), and the check failed on 53 of its 56 comparisons.
+In the release 1.1 run every view was read back (``make check_views``). The
+GDS has the LEF's outline and both netlists link with 56,775 instances.
+Against flat timing of the same views, the timing models were up to 34.9 ps
+optimistic in setup, 16.2 ps in input hold and 307.5 ps in output hold at
+``SS_EOL`` (161.0 ps in output hold at ``FF``, both at ``in1_ready``), and
+the check failed on 53 of its 56 comparisons.
 The first full pass's read-back traced the same gap to two causes (Hand-off
 views and their read-back, Timing model against flat timing). A model
 carries no on-chip variation derate, and each output's single
@@ -562,9 +583,10 @@ from the models.
 Open items
 ----------
 
-These are the open items of ``signoff/pending`` on the main branch at commit
-f418563, with what each means for the chip. The figures are from the release
-run.
+Sign-off has nothing open. These are the rows of ``signoff/pending`` after
+the release 1.1 run (last changed in commit 1955c38), all three of them the
+project's own checks, with what each means for the chip. The figures are
+from the release 1.1 run unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -572,42 +594,38 @@ run.
    * - item
      - figure
      - meaning for the chip
-   * - hold at ``FF`` (sign-off)
-     - -3.1 ps from ``scan_in[5]`` to
-       ``g_hash[0].u_hash.stage1_low_part[41]_reg/SI``, 7 of 17,669
-       endpoints, each a ``scan_in`` pin into the first cell of its chain,
-       14.3 ps in all, in both modes
-     - at the ``scan_in`` pins. Until it is repaired, the chip must hold
-       each ``scan_in`` for 3.1 ps after the block's mean clock arrival at
-       ``FF``, instead of the hold budget of 0.
-   * - data transition (sign-off)
-     - 46 pins over 75 ps at ``SS_EOL``, worst 87.7 ps at ``_63962_/A2``,
-       mostly the table's background-write data (none at ``TT`` and
-       ``FF``). Three attempts missed it.
-     - inside the block. Sign-off timed these edges, and setup and hold at
-       ``SS_EOL`` are met with them.
-   * - clock trunk layers (own check)
-     - 14.9 um of wire and 35 vias below M6 beyond pin access on 12 of the
-       187 trunk nets
+   * - clock trunk layers (``trunk_layers``, own check)
+     - 5.12 um of wire and 8 vias below M6 beyond pin access on 3 of the
+       187 trunk nets, mostly M5 runs between the M5 power straps on the way
+       to tap buffer inputs (3.90 um on ``clk_trunk_rib_north_0_6_net``)
      - inside the block. The clock checks pass with these pieces in place.
-   * - ECO round
-     - ``make eco`` routes clean, but on the release layout it left 146 pins
-       over the transition limit against 46 before it
+   * - ECO round (``eco_round``)
+     - not part of the release 1.1 run. Run by hand on a copy of its layout
+       (commit d7e452a), the round changed 2,127 cells and routed clean, and
+       its finishing stage read 139 pins over 75 ps at ``SS_EOL``, and 119
+       after 20 SLVT swaps, mostly on the round's own long-wire buffers
+       (run record ECO round, The round on the release 1.1 layout)
      - the views and every figure here come from ``6_final``, the database
        before the round
-   * - bad input of the clock checks
-     - the clock checks' bad input no longer makes them fail. A ``BUFx2`` at
-       the root, and every clock buffer and gate moved to LVT, passed every
-       clock check of the release layout.
-     - the clock figures above come from a check that was not seen to fail
-       on a bad input in this run
+   * - timing models against flat timing (``views_model``, own check)
+     - 53 of the read-back's 56 comparisons fail. The models are up to
+       34.9 ps optimistic in setup, 16.2 ps in input hold and 307.5 ps in
+       output hold at ``SS_EOL``, and 161.0 ps in output hold at ``FF``.
+     - at the block's ports. The chip must take hold at the ports from flat
+       timing (netlist and SPEF), as Hand-off views above says, and should
+       allow for the models' setup optimism as well.
+
+The hold misses at ``FF`` on the ``scan_in`` pins and the pins over the
+transition limit at ``SS_EOL``, open in release 1.0, are closed in release
+1.1 (hold at ``FF`` +5.3 ps, worst transition 74.5 ps at ``SS_EOL``, both
+from sign-off). The clock checks' bad input, also open in release 1.0, now
+fails them (see Clocks).
 
 Not yet available
 -----------------
 
 No run has produced the following yet, so these notes do not give it:
 
-- the cycle count from the release of ``rst_n`` to ``in0_ready``
 - timing of a scan capture cycle
 - power at ``FF`` with the workload's activity
 - an IR analysis with the chip's grid, bump resistance or any other bump
