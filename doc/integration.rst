@@ -275,11 +275,11 @@ driver follow each other. Each chain keeps its cells and its first and last
 cell through the reordering. The chains hold all 8,274 flops of the block,
 and no chain crosses clocks. The reordered chain list of the build
 (``4_cts_scan_chains.txt``) gives the order, clock and polarity of every
-cell, and the release 1.1 run's list is the same file as release 1.0's. A
-trace of the release 1.1 run's netlist view (``gemlik_ct.v``) against that
-list found that each ``scan_in`` pin reaches the first cell of its chain,
-each cell's output the next cell's scan input and the last cell
-``scan_out``, in the order of the list and through buffers only. For the 888
+cell, and the release 1.1 run's list is the same file as release 1.0's. In
+the release 1.1 run the own scan shift check passed on all eight chains of
+the final netlist (``6_final.v``, the database that the netlist view
+``gemlik_ct.v`` is written from), shifting each chain in the order of that
+list from ``scan_in`` to ``scan_out``. For the 888
 flops with asynchronous set and reset the scan input is the multiplexer in
 front of the flop.
 

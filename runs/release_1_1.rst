@@ -147,7 +147,7 @@ nets) and the read-back of the views (53 items, the Liberty models
 optimistic against the flat timing by up to 307.5 ps, in output hold at
 ``SS_EOL``). Every bad input failed its check as it must. The clock checks'
 case now reads the LVT tree with the clock nets' parasitics 1.5 times over,
-and failed on slew, insertion and skew.
+and failed on slew and insertion (skew read 75.2 ps, inside 80 ps).
 
 .. code-block:: text
 
