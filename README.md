@@ -28,7 +28,9 @@ Release 1.1 is commit d7e452a (tag `v1.1`). **The signoff command signs it
 off**: its release run, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a
 clean clone (record in `runs/release_1_1.rst`), gave SIGNOFF PASS with 27
 checks passed, and every figure below comes from that run unless marked.
-RELEASE_VERDICT Three of the project's own checks stay open, each in
+`signoff run signoff/gemlik_ct.toml -D stage=6_final --release` on the
+same build gave SIGNOFF PASS with 28 checks passed (the release bars, and
+the run's figures compared with `runs/signoff.csv`). Three of the project's own checks stay open, each in
 `signoff/pending` with its best figure and cause: trunk wire below M6, the
 ECO round, and the accuracy of the hand-off Liberty models. Release 1.0
 (commit 394a7b6, `runs/release.rst`) was SIGNOFF OPEN on FF hold and data
