@@ -346,8 +346,10 @@ are M5 runs between the M5 power straps on the way to tap buffer inputs:
 3.90 um at x 30.444 um on ``clk_trunk_rib_north_0_6_net``, 3 um short of the
 pin of ``clk_tap_north_0_6_1``, 1.02 um on ``clk_trunk_rib_north_2_2_net``
 and 0.04 um on ``clk_trunk_rib_south_2_2_net``. The power grid holds one
-M6-M7 and one M7-M8 via per rail in that window, and why the router left M7
-there was not found.
+M6-M7 and one M7-M8 via per rail in that window, and no net has an M7 wire
+between x 29.8 and 31.2 um and y 91.7 and 95.8 um on the release 1.1 layout,
+so M7 was free beside the M5 run. Why the router took M5 there was not
+found.
 
 Clock checks' bad input. The LVT tree alone read 331.7 ps and 42.2 ps on
 the release layout, inside the limits, so the case now also reads the final
