@@ -106,6 +106,7 @@ signoff: $(if $(filter 7_eco,$(FINAL_STAGE)),eco,finish) views
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory -k check_cases || status=1; \
 	$(MAKE) --no-print-directory -k check_views || status=1; \
+	$(MAKE) --no-print-directory -k case_views || status=1; \
 	$(MAKE) --no-print-directory buffer_report || status=1; \
 	wait $$command; cat build/signoff/$(DESIGN).log; \
 	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \

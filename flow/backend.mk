@@ -34,8 +34,8 @@ ECO_OUTPUTS = $(BUILD_DIR)/7_eco_route.odb $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7
 # BUILD_DIR without checking the stages before it.
 VIEWS_FROM ?= $(FINAL_STAGE)
 VIEWS_DEPS ?= $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
-VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb $(BUILD_DIR)/$(VIEWS_FROM).gds flow/views.tcl $(BACKEND_COMMON)
-VIEWS_OUTPUTS = $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _pg.v _SS_EOL.lib _TT.lib _FF.lib \
+VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb $(BUILD_DIR)/$(VIEWS_FROM).gds flow/views.tcl flow/views_model.tcl $(BACKEND_COMMON)
+VIEWS_OUTPUTS = $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _pg.v _SS_EOL.lib _TT.lib _FF.lib _SS_EOL_early.lib _TT_early.lib _FF_early.lib \
     _SS_EOL.spef _TT.spef _FF.spef _func.sdc _shift.sdc) $(BUILD_DIR)/views/manifest.txt
 
 .PHONY: cts route finish eco views reports trunk_report pictures check_views
@@ -182,6 +182,30 @@ $(VIEWS_FLAT_CHECKS):
 	$(VIEWS_RUN) GCT_LABEL=$(word 1,$(VIEWS_FLAT)) GCT_CORNER=$(word 2,$(VIEWS_FLAT)) GCT_SDC=$(word 3,$(VIEWS_FLAT)) \
 	GCT_LIBS="$(if $(filter FF,$(word 2,$(VIEWS_FLAT))),$(VIEWS_FF_LIBS),$(VIEWS_SS_EOL_LIBS))" \
 		sta -no_init -exit tests/check_views_flat.tcl 2>&1 | tee $(VIEWS_CHECK_DIR)/$(word 1,$(VIEWS_FLAT)).log
+
+# Bad input for the model comparison
+# write_timing_model's own models, without derates and with one late table
+# for each output, stand in for both the late and the early view. The
+# comparison must find them optimistic. Run after check_views, whose flat
+# sessions it reuses.
+VIEWS_CASE_DIR = $(CHECK_DIR)/cases/views
+
+.PHONY: case_views
+case_views:
+	@rm -rf $(VIEWS_CASE_DIR) && mkdir -p $(VIEWS_CASE_DIR)/views
+	cp -r $(VIEWS_CHECK_DIR) $(VIEWS_CASE_DIR)/checks
+	for file in $(CHECK_VIEWS_FROM)/*; do ln -s $$(realpath $$file) $(VIEWS_CASE_DIR)/views/; done
+	for corner in SS_EOL TT FF; do \
+		rm $(VIEWS_CASE_DIR)/views/$(DESIGN)_$$corner.lib $(VIEWS_CASE_DIR)/views/$(DESIGN)_$${corner}_early.lib && \
+		cp $(CHECK_VIEWS_FROM)/model_raw/$(DESIGN)_$$corner.lib $(VIEWS_CASE_DIR)/views/$(DESIGN)_$$corner.lib && \
+		cp $(CHECK_VIEWS_FROM)/model_raw/$(DESIGN)_$$corner.lib $(VIEWS_CASE_DIR)/views/$(DESIGN)_$${corner}_early.lib || exit 1; \
+	done
+	for corner in SS_EOL TT FF; do \
+		GCT_VIEWS_DIR=$(VIEWS_CASE_DIR)/views GCT_CHECK_DIR=$(VIEWS_CASE_DIR)/checks GCT_CORNER=$$corner \
+			$(OPENROAD) -no_splash -threads 1 -exit tests/check_views_model.tcl > $(VIEWS_CASE_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	$(call expect_failure,views,$(PYTHON) tests/check_views.py $(VIEWS_CASE_DIR)/views $(VIEWS_CASE_DIR)/checks $(BUILD_DIR)/reports,\
+		FAIL (SS_EOL|FF) [^ ]+ hold: the model is [0-9.]+ ps optimistic)
 
 # Power from the workload
 # The bench's workload run, built with tracing and a dump module bound in,

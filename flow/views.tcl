@@ -23,11 +23,28 @@ if {[info exists ::env(GCT_VIEW_CORNER)]} {
 
   if {$::env(GCT_VIEW_KIND) eq "model"} {
     # The functional SDC without set_driving_cell, which would otherwise be
-    # counted into every arc of the model
+    # counted into every arc of the model. The SPEF is read once only: read
+    # again after the SDC, it gave clock-to-output 5 ps under OpenSTA's.
     read_sdc $views_dir/model_sdc/gemlik_ct_func.sdc
-    read_spef $views_dir/${design}_$corner.spef
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-    utl::info FLW 111 "timing model for $corner in views/${design}_$corner.lib"
+    file mkdir $views_dir/model_raw
+    set raw_file $views_dir/model_raw/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $raw_file
+
+    # Derated late and early models
+    source [file join $flow_dir views_model.tcl]
+    set model [read_model $raw_file]
+    set arcs [dict get $model arcs]
+    set arrivals [output_arrivals $arcs]
+    set derated [input_slacks $arcs]
+    unset_timing_derate
+    set plain [input_slacks $arcs]
+    foreach {side suffix} {late "" early _early} {
+      set offsets [model_offsets $model $arrivals $derated $plain $side]
+      set comment "$design at $corner, $side view: clock-to-output from the derated $side paths, checks derated, written by flow/views.tcl"
+      set shift [write_shifted_model $raw_file $views_dir/${design}_$corner$suffix.lib ${design}_$corner$suffix $comment $offsets]
+      utl::info FLW 111 [format "%s timing model for %s in views/%s_%s%s.lib, arcs moved by up to %.1f ps" \
+        $side $corner $design $corner $suffix $shift]
+    }
   } else {
     # The mode's SDC as sign-off reads it, written back with the port budgets
     # resolved to their reference register. In shift the clock gates' SE pins
@@ -113,8 +130,10 @@ proc sub_session {args} {
 # Timing models, one session a corner
 foreach corner {SS_EOL TT FF} {
   sub_session GCT_VIEW_KIND=model GCT_VIEW_CORNER=$corner
-  if {![file exists $views_dir/${design}_$corner.lib]} {
-    utl::error FLW 112 "no timing model was written for $corner"
+  foreach suffix {"" _early} {
+    if {![file exists $views_dir/${design}_$corner$suffix.lib]} {
+      utl::error FLW 112 "no timing model ${design}_$corner$suffix.lib was written for $corner"
+    }
   }
 }
 
@@ -134,7 +153,8 @@ if {[string trim [exec git -C $root_dir status --porcelain --untracked-files=no]
 set manifest [open $views_dir/manifest.txt w]
 puts $manifest "# $design hand-off views from build/$design/$source_name.odb at commit $commit, written by flow/views.tcl"
 puts $manifest [format "%-26s %-16s %-34s %s" file source md5 bytes]
-foreach name [list $design.gds $design.lef ${design}_SS_EOL.lib ${design}_TT.lib ${design}_FF.lib $design.v ${design}_pg.v \
+foreach name [list $design.gds $design.lef ${design}_SS_EOL.lib ${design}_SS_EOL_early.lib ${design}_TT.lib ${design}_TT_early.lib \
+    ${design}_FF.lib ${design}_FF_early.lib $design.v ${design}_pg.v \
     ${design}_SS_EOL.spef ${design}_TT.spef ${design}_FF.spef ${design}_func.sdc ${design}_shift.sdc] {
   set digest [lindex [exec md5sum $views_dir/$name] 0]
   puts $manifest [format "%-26s %-16s %-34s %d" $name $source_name.odb $digest [file size $views_dir/$name]]

@@ -51,8 +51,10 @@ puts $facts "lef supply_pins [lsort $supply_pins]"
 puts $facts "lef pin_shapes_by_layer $pin_layers"
 puts $facts "lef obstructions_by_layer $obstructions"
 
-# Timing model in a wrapper
-read_liberty $views_dir/gemlik_ct_$corner.lib
+# Timing models in a wrapper
+# The late model times setup and the early model hold, as a top reads them.
+read_liberty -max $views_dir/gemlik_ct_$corner.lib
+read_liberty -min $views_dir/gemlik_ct_${corner}_early.lib
 read_verilog $test_dir/cases/views_wrapper.v
 link_design views_wrapper
 read_sdc $test_dir/cases/views_ports.sdc

@@ -17,7 +17,9 @@ set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {pready pslverr prdata[*]}]
 
 set_input_transition 10 [concat $core_inputs $apb_inputs]
-set_load 4 [concat $core_outputs $apb_outputs]
+# The models' output tables are anchored at the constraints' 4 fF, so the
+# comparison reads them at another load.
+set_load 10 [concat $core_outputs $apb_outputs]
 set_input_delay 0 -clock clk $core_inputs
 set_output_delay 0 -clock clk $core_outputs
 set_input_delay 0 -clock pclk $apb_inputs
