@@ -185,6 +185,98 @@ flat timing (netlist and SPEF) rather than from the Liberty models.
 ``check_views`` holds the model to at most 5 ps of optimism at every compared
 port, and so fails on these views. It stays failing as a listed miss.
 
+Late and early models
+---------------------
+
+The release 1.1 read-back still found the models optimistic at 53 of 56
+comparisons (up to 34.9 ps in setup and 307.5 ps in output hold at
+``SS_EOL``). The OpenSTA source of ``write_timing_model`` shows both causes
+above as its design. It moves the derates aside while it times the block,
+and it builds every clock-to-output table from the late arrival only. A
+third, smaller cause was our own. The model session read the SPEF a second
+time after the SDC, and that gave clock-to-output delays about 5 ps under
+OpenSTA's reading of the same files (``in0_ready`` fall 677.4 ps derated
+against 681.9 ps with one read).
+
+The views stage now writes two models for each corner
+(``flow/views_model.tcl``). ``write_timing_model`` writes its model as
+before into ``views/model_raw``. In the same session we then time each
+output's late and early arrival from its clock, rise and fall, with the
+constraints' derates, and each input's setup and hold slack from an input
+delay of 0 on its clock with and without the derates. The late model
+(``gemlik_ct_<corner>.lib``) moves each clock-to-output table so that, read
+at the constraints' 4 fF load plus the model pin's own capacitance, it gives
+the derated late arrival. The early model (``gemlik_ct_<corner>_early.lib``)
+does the same with the derated early arrival. Both move every setup and hold
+check by the slack that the derates take away, so either one read alone is
+safe at the inputs. A table that has no derated figure stops the stage. A
+top reads the late model as its max library and the early one as its min
+library (``read_liberty -max`` and ``-min`` in OpenSTA).
+
+Because the output tables are anchored at 4 fF, the read-back now loads the
+outputs with 10 fF, so that the comparison does not fall on the anchor. The
+check also reads the two models as a top would. We ran ``make views
+check_views case_views THREADS=8`` at commit ef8ee82 on a copy of the
+release 1.1 build (same ``6_final``). The views stage took 8 min.
+
+.. list-table:: Model minus flat slack, worst over the 14 compared ports (ps, positive is optimistic)
+   :header-rows: 1
+
+   * - corner
+     - check
+     - release 1.1 (one late model)
+     - late and early models
+   * - ``SS_EOL``
+     - setup, inputs
+     - +32.7
+     - +3.3 (``in1_valid``)
+   * - ``SS_EOL``
+     - hold, inputs
+     - +16.2
+     - -2.7
+   * - ``SS_EOL``
+     - setup, outputs
+     - +34.9
+     - +1.9 (``in1_ready``)
+   * - ``SS_EOL``
+     - hold, outputs
+     - +307.5
+     - +0.4
+   * - ``FF``
+     - setup, inputs
+     - +19.8
+     - +2.9 (``alarm_ready``)
+   * - ``FF``
+     - hold, inputs
+     - +9.3
+     - -2.2
+   * - ``FF``
+     - setup, outputs
+     - +20.1
+     - +1.1
+   * - ``FF``
+     - hold, outputs
+     - +161.0
+     - +0.1
+   * - both
+     - comparisons over 5 ps
+     - 53 of 56
+     - 0 of 56
+
+The 3.3 ps left at the inputs comes from the read-back's 10 ps input
+transition, which a scalar check cannot carry. The model was measured with
+the ideal edge of the constraints less ``set_driving_cell``. At the outputs
+the 1.9 ps is the derate on the extra 6 fF, which the table's slope leaves
+out. ``check_views`` passes. Its bad input (``make case_views``) reads
+``write_timing_model``'s own model as both the late and the early view, and
+the comparison fails on it at 49 of its 56 comparisons, for example ``SS_EOL in0_valid hold:
+the model is 16.19 ps optimistic``.
+
+The models' clock tree paths (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``pclk``) are kept as written, without
+derates. The ``TT`` models are read back but have no flat session to compare
+with.
+
 Timing reports and the clock trunk
 ----------------------------------
 
