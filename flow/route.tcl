@@ -256,6 +256,78 @@ if {($setup_slack < -30.0 || $hold_slack < -10.0) \
 # Detailed route
 detailed_route -output_drc $build_dir/5_route_drc.rpt \
   -save_guide_updates -drc_report_iter_step 10 -verbose 1
+
+# Trunk nets below M6
+# A trunk net cannot shift its M7 wire by one track with a single M6 step,
+# because the two V6 cuts would stand 32 nm apart against a spacing of 34 nm.
+# The router then steps through M5 (M6 to M5 to M6), and a legal jog is never
+# routed again. The release 1.1 run kept three, each joining two M7 pieces of
+# its net one track apart. Such nets lose their wires here and are routed
+# again on the clean layout, where in a trial those three kept to M6 and M7.
+# Pin access is the wire within 2 um of a pin of the same net.
+proc trunk_nets_below_m6 {nets} {
+  set reach [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set found {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set zones {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend zones [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set beyond 0
+    $paths begin $wire
+    while {!$beyond && [$paths getNextPath $path]} {
+      while {!$beyond && [$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set layer [[$shape getTechVia] getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] >= 6} {
+          continue
+        }
+        # Middle of the wire piece or via
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set beyond 1
+        foreach zone $zones {
+          lassign $zone x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set beyond 0
+            break
+          }
+        }
+      }
+    }
+    if {$beyond} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set low_nets [trunk_nets_below_m6 [find_trunk_nets]]
+utl::info FLW 88 "[llength $low_nets] trunk nets with wire below M6 beyond pin access: [lmap net $low_nets {$net getName}]"
+if {[llength $low_nets] > 0} {
+  foreach net $low_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $build_dir/5_route_drc.rpt \
+    -save_guide_updates -drc_report_iter_step 10 -verbose 1
+  set low_nets [trunk_nets_below_m6 [find_trunk_nets]]
+  if {[llength $low_nets] > 0} {
+    utl::warn FLW 89 "routed again, [llength $low_nets] trunk nets still run below M6: [lmap net $low_nets {$net getName}]"
+  }
+}
 set violations [detailed_route_num_drvs]
 utl::info FLW 84 "detailed route: $violations violations left, in 5_route_drc.rpt"
 write_db $build_dir/5_route.odb
