@@ -338,5 +338,5 @@ write_db $build_dir/5_route.odb
 # the routed wires, and a violation it finds is reported for a fix by hand.
 set antenna_nets [check_antennas -report_file $build_dir/5_route_antenna.rpt]
 if {$antenna_nets > 0} {
-  utl::warn FLW 85 "$antenna_nets nets break an antenna rule, see 5_route_antenna.rpt"
+  utl::warn FLW 79 "$antenna_nets nets break an antenna rule, see 5_route_antenna.rpt"
 }
