@@ -390,6 +390,92 @@ layout that failed the check on all three limits: 40 tree pins over 45 ps
      - 446
      - finishing log
 
+Third round
+-----------
+
+Trunk, third attempt. The three pieces left in release 1.1 all have the same
+shape. Each net has two M7 pieces one track (64 nm) apart, and the router
+joins them with an M6 to M5 to M6 step. M6 alone cannot make that step. The
+M7 tracks sit 64 nm apart, a V6 cut is 32 nm wide, and the technology LEF
+asks for 34 nm between V6 cuts (``SPACINGTABLE DEFAULT 0.034``), so two cuts
+on neighbouring M7 tracks and the same M6 track would stand 32 nm apart. The
+vertical step then has to go through M5 or M7, and the router took M5. The
+gcell is 0.57 um, and the first step (y 91.79 to 95.70 um at x 30.444 um)
+lies outside every M5 guide box of its net, which only costs the router
+extra and does not forbid it. We read the cause from the LEF and the track
+grid. This OpenROAD has no DRC command that shows the spacing marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - lower M7 piece (um)
+     - upper M7 piece (um)
+     - M5 step (um)
+   * - ``clk_trunk_rib_north_0_6_net``
+     - x 30.480, y 85.31 to 91.81
+     - x 30.416, y 95.68 to 98.59
+     - x 30.444, y 91.792 to 95.696
+   * - ``clk_trunk_rib_north_2_2_net``
+     - x 129.680, y 87.30 to 90.72
+     - x 129.744, y 91.71 to 95.78
+     - x 129.708, y 90.704 to 91.728
+   * - ``clk_trunk_rib_south_2_2_net``
+     - x 119.824, y 72.32 to 77.92
+     - x 119.760, y 78.02 to 84.38
+     - x 119.724, y 77.904 to 78.032
+
+The router never revisits a jog that is legal, so the routing stage now
+looks for trunk nets with a wire piece or via below M6 whose middle lies
+more than 2 um from every pin of the net, clears their wires and runs the
+detailed router once more on the otherwise finished layout (``FLW-0088``,
+and ``FLW-0089`` if any are left). On a copy of the release 1.1
+``5_route.odb`` this rerouted the three nets on M6 and M7 with 0 violations
+and left every other net's wire as it was (compared by length and shape
+count over 58,412 nets). ``clk_trunk_rib_north_0_6_net`` now steps two or
+three tracks per M6 piece. The second pass sweeps the whole die and adds
+about 14 min to the routing stage.
+
+.. list-table:: Candidate run from the release 1.1 tree (commit 939e70e, eight threads)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - candidate
+     - source
+   * - trunk wire below M6 beyond pin access
+     - 5.12 um, 8 vias, 3 nets
+     - 0.00 um, 0 vias, 0 nets
+     - own check
+   * - trunk wire on M5, M6, M7 (um)
+     - 74.96, 2,109.22, 2,558.35
+     - 69.65, 2,109.28, 2,563.98
+     - own check
+   * - router violations
+     - 0
+     - 0
+     - route log
+   * - router checker markers on the filled layout
+     - 446
+     - 446
+     - finishing log
+   * - setup, hold at ``SS_EOL`` (ps)
+     - +31.03, +31.47
+     - +31.03, +31.47
+     - OpenSTA on ``6_final`` with its SPEF
+   * - hold at ``FF`` (ps)
+     - +5.34
+     - +5.34
+     - same
+   * - worst data transition (ps)
+     - 74.47 (``_59877_/B``)
+     - 74.47 (``_59877_/B``)
+     - same
+
+The flow picks nets by the middle of each piece, while the own check
+measures along the wire, so a piece whose middle is near a pin and whose
+end is not would be missed by the flow and still caught by the check.
+
 Not run
 -------
 
