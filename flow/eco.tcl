@@ -349,7 +349,9 @@ foreach inst $firm {
 
 # Wires
 # Only the nets of added, resized or moved cells lose their wires and are
-# routed again. Every other net keeps the wire of the first route.
+# routed again. The router can still rework a kept wire where it clears a
+# violation, and on the bad input of tests/cases it redrew the tapered
+# pin-access pieces of 186 clock nets one for one.
 set changed [llength [changed_insts]]
 set cleared 0
 set unrouted 0

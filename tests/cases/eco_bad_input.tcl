@@ -42,9 +42,11 @@ foreach {name from to} $swaps {
   utl::info CHK 72 "$name: $from to $to"
 }
 write_db $::env(GCT_CASE_ODB)
+write_def [file rootname $::env(GCT_CASE_ODB)].def
 
 # Parasitics beside the database, where the ECO round looks for them. The
-# database is written first, because the extraction rewrites its wires.
+# database and its DEF are written first, because the extraction rewrites
+# their wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $::env(GCT_CASE_ODB)].spef
