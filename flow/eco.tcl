@@ -305,6 +305,13 @@ proc changed_nets {{outputs_only 0}} {
 # from global routes read back from the guides, and on this layout one of
 # them missed a pin and stopped it (RSZ-0074). Their drivers are untouched,
 # and the check after the repairs still reads them.
+# A net that a repair changed but did not create, such as the input net of
+# a hold buffer, keeps its extracted parasitics without the new pin. Every
+# changed net is estimated again from its placement first.
+dict for {name net} [changed_nets] {
+  est::estimate_parasitic_net [get_nets $name]
+}
+sta::delays_invalid
 set repaired {}
 dict for {name net} [changed_nets 1] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -315,7 +322,7 @@ if {[llength $repaired]} {
   repair_slew $repaired
 }
 utl::info FLW 112 "[llength $repaired] nets of changed cells checked against [expr {$data_slew_limit * (100 - $slew_margin) / 100}] ps"
-utl::info FLW 113 "after the repairs, with global routes on changed nets: [slack_line]"
+utl::info FLW 113 "after the repairs, with changed nets estimated from placement: [slack_line]"
 set remaining [slew_violators]
 utl::info FLW 114 "[expr {[llength $remaining] / 2}] pins over their transition limit after the repairs"
 
