@@ -245,3 +245,81 @@ drivers moved to SLVT, mostly on the round's own long-wire buffers
 
 ``make signoff`` therefore keeps judging ``6_final``, and the round stays
 open (``signoff/pending``).
+
+Taking only what is left
+------------------------
+
+The round now works against the finished layout's own extraction and
+repairs only what is within a small margin of the limits that sign-off
+judges. It reads the ``func`` constraints with the scan controls held low,
+as sign-off's ``func`` mode does, and the extraction beside the database at
+``SS_EOL`` and ``FF``. On the release 1.1 layout that session gave sign-off's
+worst figures to 0.01 ps (setup +31.03 ps and hold +31.47 ps at ``SS_EOL``,
+hold +5.34 ps at ``FF``, 74.47 ps at ``_59877_/B``), so a pin is repaired
+when it is within 0.5 ps of its transition limit and an endpoint when its
+setup or hold slack is under 1 ps. Setup at ``FF`` reads 295.7 ps here
+against sign-off's 308.2 ps, on the safe side.
+
+Each net that misses is repaired on its own by ``repair_design`` with every
+other net marked dont-touch, to 20% under the limit, the same margin as at
+global route. Timing is repaired only in the corners with a miss. New nets
+get estimates from incremental global routes, and nets that a repair
+changed are estimated again from placement before a last slew pass. Only
+the nets of added, resized or moved cells lose their wires, and the
+detailed route runs in a session of its own. If it stops with DRT-1231, the
+wire of the named pin's net is cleared and the route runs again, up to four
+times. When nothing is within the margins, the round says so (``FLW-0106``)
+and writes the database as it read it, and the finishing stage fills it
+again. ``make signoff`` now runs the round and judges ``7_eco``.
+
+On a copy of the release 1.1 build (commit 9205c9a, ``make eco THREADS=8``,
+6 min 29 s) the round found nothing to repair, and ``7_eco.def`` was byte
+for byte ``6_final.def``. ``signoff run signoff/gemlik_ct.toml -D
+stage=7_eco`` on it gave SIGNOFF PASS with 28 checks passed. The round of
+commit 8569f1b wrote the same ``7_eco.def`` and was not judged again.
+
+A bad input (``tests/cases/eco_bad_input.tcl``) makes 12 swaps on the same
+layout that keep every pin shape: four INVx2 become INVx1, the two BUFx2
+that the finishing stage had moved to SLVT go back to LVT, and the two worst
+hold paths at ``FF`` move to SLVT with their launching registers. The round
+(commit 8569f1b) took 26 min 26 s, 19 min of it in the detailed route. It
+added 6 slew buffers and 2 hold buffers, resized 6 cells (3 of them moved),
+routed 22 nets again with 0 violations on the first attempt, and the
+finishing stage needed no SLVT swap and read 446 checker markers, as on
+``6_final``.
+
+.. list-table:: Bad input, flow figures on the finishing stage's extraction (``tests/eco_figures.tcl``)
+   :header-rows: 1
+
+   * - figure
+     - before the round
+     - after it
+   * - pins over 75 ps at ``SS_EOL``
+     - 18, worst 130.47 ps
+     - 0, worst 74.47 ps
+   * - hold at ``FF``
+     - -3.16 ps
+     - +6.24 ps
+   * - hold at ``SS_EOL``
+     - +17.22 ps
+     - +28.80 ps
+   * - setup at ``SS_EOL``
+     - +31.03 ps
+     - +31.04 ps
+
+``flow/eco_diff.py`` compared the wiring of the two DEFs. Of 58,422 nets,
+58,219 kept their wires. The other 203 are the 14 nets of changed cells,
+three neighbours that the router reworked (two with the same pieces in
+another order, and one clock gate's output), and 186 clock nets whose
+tapered pin-access pieces the router drew again one for one. Kept wires
+therefore hold for signal nets only.
+
+Not exercised: the DRT-1231 retry, setup repair and the clock driver
+ladder were never triggered. The round does not look at shift-mode hold,
+``TT`` or capacitance limits, which sign-off covered on the release 1.1
+layout only, and sign-off was not run on the bad input. The 0.5 ps and 1 ps
+margins were not measured against what new wires do to kept neighbours. The
+resizer's one-net repair (``rsz::repair_net_cmd``) crashed in the placer
+with a floating-point exception in this OpenROAD build, and input nets of
+resized cells stay out of the last slew pass, because one of them stopped
+the resizer with RSZ-0074.
