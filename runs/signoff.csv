@@ -10,7 +10,7 @@ gemlik_ct,exceptions,8
 gemlik_ct,hold_slack_ns,0.005342
 gemlik_ct,max_delays_ns,1.12
 gemlik_ct,period_ns,1.12
-gemlik_ct,power_mw,69.1618
+gemlik_ct,power_mw,69.1619
 gemlik_ct,setup_slack_ns,0.03103
 gemlik_ct,synth_cells,39184
 gemlik_ct,timed_endpoints,37403

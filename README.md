@@ -24,18 +24,19 @@ to more than 0.1 point away from 52%.
 
 ## Status
 
-Release 1.1 is commit d7e452a (tag `v1.1`). **The signoff command signs it
-off**: its release run, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a
-clean clone (record in `runs/release_1_1.rst`), gave SIGNOFF PASS with 27
-checks passed, and every figure below comes from that run unless marked.
-`signoff run signoff/gemlik_ct.toml -D stage=6_final --release` on the
-same build gave SIGNOFF PASS with 28 checks passed (the release bars, and
-the run's figures compared with `runs/signoff.csv`). Three of the project's own checks stay open, each in
-`signoff/pending` with its best figure and cause: trunk wire below M6, the
-ECO round, and the accuracy of the hand-off Liberty models. Release 1.0
-(commit 394a7b6, `runs/release.rst`) was SIGNOFF OPEN on FF hold and data
-transition, which the routing and finishing stages now close at their cause
-(`runs/closure.rst`, Second round).
+Release 1.2 is commit a08e817 (tag `v1.2`). **The signoff command signs it
+off, and every one of the project's own checks passes**: its release run,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone (record in
+`runs/release_1_2.rst`), gave SIGNOFF PASS with 27 checks passed and ended
+with status 0, and every figure below comes from that run unless marked.
+`make signoff` now runs the ECO round, which found nothing to repair, and
+sign-off judges its database, `7_eco`. RELEASE_LINE
+`signoff/pending` holds no row. Release 1.1 (commit d7e452a,
+`runs/release_1_1.rst`) left three own checks open: trunk wire below M6,
+the ECO round and the hand-off Liberty models, which the routing stage, the
+ECO round and the views stage now close (`runs/closure.rst`, Third round;
+`runs/eco.rst`, Taking only what is left; `runs/views.rst`, Late and early
+models).
 
 | target | specification | measured | met |
 |---|---|---|---|
@@ -46,7 +47,7 @@ transition, which the routing and finishing stages now close at their cause
 | clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 291.1, 223.2, 198.5 ps (own check) | yes |
 | clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 48.3, 40.4, 38.2 ps (own check) | yes |
 | clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 42.5, 39.4, 39.7 ps (own check) | yes |
-| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 5.12 um and 8 vias on 3 of 187 trunk nets (own check) | no |
+| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access | 0.00 um and 0 vias on 187 trunk nets (own check) | yes |
 | routing, shorts and opens, LVS, GDS | clean | 0 router violations, 0 overflow; sign-off `routing`, `lvs` and `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
 | antennas | none | the kit has no antenna rules (sign-off N/A) | n/a |
 | static IR drop per rail | 2% | VDD 1.61%, VSS 1.59% with the bump plan (own check); sign-off `ir` passes, fed over every M9 strap | yes |
@@ -56,7 +57,7 @@ transition, which the routing and finishing stages now close at their cause
 | sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
 | function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass (sign-off) | yes |
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
-| hand-off views read back | every view reads, models match the flat timing | every view reads back; the Liberty models are optimistic at 53 of 56 port comparisons, up to 307.5 ps in output hold (own check) | no |
+| hand-off views read back | every view reads, models match the flat timing | every view reads back; the late and early Liberty models are within 3.3 ps of the flat timing at all 56 port comparisons, against a 5 ps bar (own check) | yes |
 
 The routed block holds 56,765 standard cells (24,921 logic, 8,274 flops,
 22,544 buffers and inverters, 1,026 clock cells) and 5,145 taps, more than
@@ -65,9 +66,8 @@ hold. FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout
 fits the frozen outline at 56.7%. `make buffer_report` gives the buffers by
 origin (17,961 in all, 5,078 of them for hold).
 
-In the release run every own check's bad input failed it as it must, and
-`make signoff` ended with status 1 from the two open own checks (trunk and
-views). Power from the bench's sustained workload (`make power`, release
+In the release run every own check passed and every own check's bad input
+failed it as it must. Power from the bench's sustained workload (`make power`, release
 database and sign-off's parasitics) is 46.6 mW at `TT` and 44.2 mW at
 `SS_EOL`, of which 25.4 mW is the ten macros, an estimate from their
 typical-only view. With that activity and 3 mW in every macro, the own IR
@@ -102,17 +102,18 @@ counts as signed off.
 of its inputs changes. `make signoff` rebuilds everything from a clean
 checkout: libraries, synthesis, scan, floorplan, power grid, placement,
 clock tree with the scan chains reordered by leaf driver, routing, finishing
-with GDS, and the hand-off views. It then runs
+with GDS, the ECO round (`make eco`, which repairs only what the finished
+layout still misses) and the hand-off views. It then runs
 `signoff run signoff/gemlik_ct.toml` (both modes at `SS_EOL`, `TT` and `FF`)
 and, beside it, the project's own checks (scan shift through every chain,
 four-state simulation, clock transition, insertion and skew in both modes
 at every corner, trunk layers, utilization and SLVT share, IR drop with the
-bump plan), each own check's bad input, the read-back of the views and the
-buffer report. The timing reports (`make reports`) and the workload power
+bump plan), each own check's bad input, the read-back of the views with
+its bad input and the buffer report. The timing reports (`make reports`) and the workload power
 (`make power`) follow, since they read sign-off's parasitics.
-`FINAL_STAGE=7_eco` runs the ECO round (`make eco`) and judges its database
-instead, which is not recommended (`runs/eco.rst`). The views
-and the chip team's notes are described in the Gemlik-CT integration notes.
+`FINAL_STAGE=6_final` judges the finishing stage's database instead of the
+ECO round's. The views, among them a late and an early Liberty model for
+each corner, and the chip team's notes are described in the Gemlik-CT integration notes.
 
 ## Tests
 
