@@ -194,3 +194,43 @@ whose scripts and RTL the run used.
      - 0 (router), 0 judged (deck)
      - 8,029.9
      - ``release_1_1.rst``
+   * - late and early timing models on the release 1.1 layout
+     - ef8ee82, on a copy of the release 1.1 build
+     - views and their read-back
+     - +31.0 (flat read-back)
+     - 0
+     - +5.3 at FF (flat read-back)
+     - not rerouted
+     - not rerouted
+     - 8,029.9
+     - ``views.rst``
+   * - third-round candidate: trunk nets below M6 routed again
+     - 939e70e, from the release 1.1 build's ``4_cts.odb``
+     - 6_final, own trunk check
+     - +31.0 (OpenSTA on the extraction)
+     - 0
+     - +5.3 at FF (same)
+     - 0
+     - 0 (router), 446 (checker)
+     - 8,029.9
+     - ``closure.rst``
+   * - ECO round taking only what is left, release 1.1 layout and bad input
+     - 9205c9a and 8569f1b, on a copy of the release 1.1 build
+     - ``7_eco``, sign-off on the release layout's round
+     - +31.0 (sign-off)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 8,029.9
+     - ``eco.rst``
+   * - release 1.2 (``make signoff``, ``FINAL_STAGE=7_eco``)
+     - a08e817 (clone made at 7b22428, advanced before routing and before the ECO round)
+     - 7_eco, views, sign-off, own checks
+     - +31.0
+     - 0
+     - +5.3 at FF
+     - 0
+     - 0 (router), 0 judged (deck)
+     - 8,029.9
+     - ``release_1_2.rst``
