@@ -472,6 +472,16 @@ about 14 min to the routing stage.
      - 74.47 (``_59877_/B``)
      - same
 
+The release 1.2 run (``runs/release_1_2.rst``) found the same three nets in
+its routing stage and ended with 0.00 um and 0 vias below M6 beyond pin
+access on all 187 trunk nets (own check, ``7_eco``), and sign-off passed on
+that layout.
+
+The ECO round and the hand-off timing models, the other two own checks open
+after release 1.1, are closed in their own stages (``runs/eco.rst``, Taking
+only what is left; ``runs/views.rst``, Late and early models). Release 1.2
+has no open item.
+
 The flow picks nets by the middle of each piece, while the own check
 measures along the wire, so a piece whose middle is near a pin and whose
 end is not would be missed by the flow and still caught by the check.
@@ -481,5 +491,6 @@ Not run
 
 The cloned netlist was simulated at gate level only by sign-off's
 ``gatesim`` check of the release run, which passed. The hold margin was
-measured on one candidate run only, and the ECO round's database was not
-judged by sign-off.
+measured on one candidate run only. Sign-off judged the ECO round's
+database in release 1.2, where the round had nothing to repair, and has not
+judged a round that changed the layout.
