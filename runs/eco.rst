@@ -314,6 +314,12 @@ another order, and one clock gate's output), and 186 clock nets whose
 tapered pin-access pieces the router drew again one for one. Kept wires
 therefore hold for signal nets only.
 
+In the release 1.2 run ``make signoff`` ran the round on the new routed
+layout. It again reported 0 pins within 0.5 ps of a transition limit and no
+setup or hold slack under 1 ps (``FLW-0104``, ``FLW-0106``), ``7_eco.def``
+equalled ``6_final.def``, and sign-off passed on ``7_eco``
+(``runs/release_1_2.rst``).
+
 Not exercised: the DRT-1231 retry, setup repair and the clock driver
 ladder were never triggered. The round does not look at shift-mode hold,
 ``TT`` or capacitance limits, which sign-off covered on the release 1.1

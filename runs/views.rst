@@ -272,6 +272,11 @@ out. ``check_views`` passes. Its bad input (``make case_views``) reads
 the comparison fails on it at 49 of its 56 comparisons, for example ``SS_EOL in0_valid hold:
 the model is 16.19 ps optimistic``.
 
+The release 1.2 run wrote the views from ``7_eco`` and its read-back gave
+the same worst figures to 0.01 ps (3.33 ps at ``in1_valid`` in setup at
+``SS_EOL``), with ``check_views`` passing and its bad input failing
+(``runs/reports/check_views_summary.txt``).
+
 The models' clock tree paths (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``pclk``) are kept as written, without
 derates. The ``TT`` models are read back but have no flat session to compare
