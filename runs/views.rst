@@ -273,7 +273,7 @@ the comparison fails on it at 49 of its 56 comparisons, for example ``SS_EOL in0
 the model is 16.19 ps optimistic``.
 
 The release 1.2 run wrote the views from ``7_eco`` and its read-back gave
-the same worst figures to 0.01 ps (3.33 ps at ``in1_valid`` in setup at
+the same worst figures within 0.01 ps (3.33 ps at ``in1_valid`` in setup at
 ``SS_EOL``), with ``check_views`` passing and its bad input failing
 (``runs/reports/check_views_summary.txt``).
 
