@@ -10,21 +10,27 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is signed off. The figures here come from the release 1.1 run,
+The block is signed off. The figures here come from the release 1.2 run,
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone with an
-empty ``build/``, which judged the finishing stage's database ``6_final``
-(``FINAL_STAGE`` at its default). Sign-off returned SIGNOFF PASS on it, with
-27 checks passed. The clone was made at commit 2a3a40a and was
-fast-forwarded to commit d7e452a while the routing stage ran. That step
-changed only the finishing and ECO scripts and the pending list, so the
-finishing stage, the views and everything after them ran from d7e452a, and
-synthesis, placement and the clock tree gave the same files as release 1.0
-(commit 394a7b6). ``make signoff`` itself ended with status 1 because two
-of the project's own checks failed, the trunk check and the read-back of the
-views. Both are on the list of open items below. A figure from another run
-names that run (the first full pass is commit 095e9de, described in the run
-record First full pass), and a figure that no run has produced is marked as
-not available.
+empty ``build/``. That target now runs the ECO round after the finishing
+stage, and sign-off judged the round's database ``7_eco`` (``FINAL_STAGE``
+at its new default). Sign-off returned SIGNOFF PASS on it, with 27 checks
+passed, and ``make signoff`` ended with status 0, because every one of the
+project's own checks passed as well. The round found nothing to repair, so
+``7_eco`` keeps the placement and wiring of the finishing stage's
+``6_final`` (``7_eco.def`` is the same file as ``6_final.def``).
+
+Release 1.2 is commit a08e817. The clone was made at commit 7b22428 and
+built up to the clock tree, then fast-forwarded to commit a8de200 for
+routing and finishing and to a08e817 for the ECO round, the views and
+everything after them (run record Release 1.2 run). Synthesis, placement and
+the clock tree gave the same files as releases 1.0 (commit 394a7b6) and 1.1
+(commit d7e452a). The layout differs from release 1.1's where the routing
+stage routed three clock trunk nets again, and no timing figure in these
+notes moved by more than 0.5 ps. A figure from another run names that run
+(the first full pass is commit 095e9de, described in the run record First
+full pass), and a figure that no run has produced is marked as not
+available.
 
 Outline and pins
 ----------------
@@ -33,8 +39,8 @@ The origin is the southwest corner of the die, and every instance keeps the
 same pin map, since the eight are copies of one abstract. Signal pins are at
 the die edge on M4 (west and east), M5 (north) and M7 (south). The table
 below is written from the abstract by ``doc/pin_map.py``, so it matches the
-layout and not a plan. The release 1.1 run's abstract (commit d7e452a) is
-byte for byte the same as release 1.0's and the first full pass's, and the
+layout and not a plan. The release 1.2 run's abstract (commit a08e817) is
+byte for byte the same as the abstracts of releases 1.0 and 1.1, and the
 script run on it gives the table below unchanged. After a new run,
 ``python3 doc/pin_map.py build/gemlik_ct/views/gemlik_ct.lef --source "..."``
 writes it again, with the run named in ``--source``.
@@ -76,20 +82,21 @@ needs no phase relation between them.
 
 The block builds its own clock tree from the ``clk`` pin. Every clock gate
 is cloned so that each copy drives its registers directly, and registers
-without a gate hang on free buffers at the same level. In the release 1.1
-run the tree stage reported 49 clock gates with 621 clones and 131 free
-buffers as leaf drivers, the same tree as release 1.0's. The tree is
-described in the Gemlik-CT specification (Clocking).
+without a gate hang on free buffers at the same level. In the release 1.2
+build the tree stage reported 49 clock gates with 621 clones and 131 free
+buffers as leaf drivers, and its database is the same file as in releases
+1.0 and 1.1. The tree is described in the Gemlik-CT specification
+(Clocking).
 
 The chip's clock spine must deliver ``clk`` to each instance's pin early
 enough that the block's registers see the edge at the same time as the
 chip's registers that exchange data with it, because the port budgets count
 from the mean arrival at the block's registers. The spine therefore balances
 against the mean insertion delay below. The earliest and latest sinks show
-the spread inside the block, and the timing model carries its own minimum
+the spread inside the block, and the timing models carry their own minimum
 and maximum clock tree paths.
 
-.. list-table:: Insertion delay from the clock pin, release 1.1 run (ps)
+.. list-table:: Insertion delay from the clock pin, release 1.2 run (ps)
    :header-rows: 1
 
    * - corner
@@ -120,25 +127,27 @@ and maximum clock tree paths.
 The mean figures are sign-off's clock arrival over the registers of each
 clock. The earliest and latest sinks come from the project's clock check on
 its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
-are the same in both modes. The timing model's clock tree paths are 13.5 to
-29.5 ps shorter than the own check's earliest and latest sinks at every
-corner, and the difference has not been traced. The latest ``clk`` sink at
+are the same in both modes. The clock tree paths are the same in the late
+and the early timing model, and they are 13.5 to 29.5 ps shorter than the
+own check's earliest and latest sinks at every corner. The difference has
+not been traced. The latest ``clk`` sink at
 ``SS_EOL`` is 291.1 ps (``u_counters.add_word[96]_reg``), inside the
 specification's 350 ps, and the spread over every sink is 48.3 ps against its
 80 ps. The registers that face the ports are closer together. At ``SS_EOL``
-sign-off found all 2,797 of them within 15.2 ps of the mean (the furthest at
+sign-off found all 2,797 of them within 15.1 ps of the mean (the furthest at
 233.5 ps, ``u_ingress0.stored[0]_reg``), inside its 56 ps limit. In the same
 run the clock check was seen to fail on its bad input, which reads the tree
-moved to LVT with the clock nets' parasitics 1.5 times over. It found 42 tree
-pins over 45 ps (worst 74.7 ps) and 406.7 ps of insertion.
+moved to LVT (999 buffers and gates) with the clock nets' parasitics 1.5
+times over. It found 42 tree pins over 45 ps (worst 74.7 ps) and 406.7 ps
+of insertion.
 
 The tree was built and timed with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
-(sign-off timing report, release 1.1 run). A slower edge at the pin adds to
+(sign-off timing report, release 1.2 run). A slower edge at the pin adds to
 the insertion delay and to the transitions in the tree, whose worst is
 42.5 ps at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the
 spine with 2.59 fF at ``SS_EOL``, 2.79 fF at ``TT`` and 3.09 fF at ``FF``
-(timing models of the release 1.1 run).
+(timing models of the release 1.2 run, late and early alike).
 
 Port budgets
 ------------
@@ -196,13 +205,13 @@ of 0 means that a neighbour's output must not change before the clock
 reaches the block's registers, and that the block's outputs may change
 right after it.
 
-In the release 1.1 run the worst input path kept 59.9 ps of setup slack
-(``in1_valid``) and the worst output path 129.8 ps (``in1_ready``) at
+In the release 1.2 run the worst input path kept 59.6 ps of setup slack
+(``in1_valid``) and the worst output path 130.1 ps (``in1_ready``) at
 ``SS_EOL``. The worst output hold slack was 95.4 ps at ``SS_EOL`` and
 41.1 ps at ``FF``, both at ``prdata[31]``. Every input met hold at every
-corner, the worst by 7.7 ps at ``FF`` (``scan_in[1]`` into the head of its
-chain), so the ``scan_in`` pins keep the hold budget of 0 like every other
-input. All of these come from sign-off.
+corner in both modes, the worst by 7.5 ps at ``FF`` (``scan_in[1]`` into
+the head of its chain), so the ``scan_in`` pins keep the hold budget of 0
+like every other input. All of these come from sign-off.
 
 The budgets assume the following of the neighbours and the chip:
 
@@ -259,7 +268,7 @@ At power-up the chip should:
 
 Both clocks must run while either reset is low, because the bridge and the
 core finish or abandon their handshake only by seeing each other's signals
-through synchronizers. In the release 1.1 run the sign-off bench saw
+through synchronizers. In the release 1.2 run the sign-off bench saw
 ``in0_ready`` rise 258 ``clk`` cycles after the first ``clk`` edge at which
 ``rst_n`` was high, in every test on the RTL and in the gate-level
 simulation of the final netlist. That is the 256 cycles of the clear pass
@@ -275,15 +284,15 @@ driver follow each other. Each chain keeps its cells and its first and last
 cell through the reordering. The chains hold all 8,274 flops of the block,
 and no chain crosses clocks. The reordered chain list of the build
 (``4_cts_scan_chains.txt``) gives the order, clock and polarity of every
-cell, and the release 1.1 run's list is the same file as release 1.0's. In
-the release 1.1 run the own scan shift check passed on all eight chains of
-the final netlist (``6_final.v``, the database that the netlist view
-``gemlik_ct.v`` is written from), shifting each chain in the order of that
-list from ``scan_in`` to ``scan_out``. For the 888
+cell, and the release 1.2 run's list is the same file as in releases 1.0 and
+1.1. In the release 1.2 run the own scan shift check passed on all eight
+chains of the final netlist (``7_eco.v``, the netlist of the database that
+the netlist view ``gemlik_ct.v`` is written from), shifting each chain in
+the order of that list from ``scan_in`` to ``scan_out``. For the 888
 flops with asynchronous set and reset the scan input is the multiplexer in
 front of the flop.
 
-.. list-table:: Scan chains, release 1.1 run
+.. list-table:: Scan chains, release 1.2 run
    :header-rows: 1
 
    * - chain
@@ -329,7 +338,7 @@ cell. Every chain has an even number of cells, so a bit leaves a chain with
 the polarity it entered with. Loading every chain takes 1,170 ``clk``
 cycles, and chain 7 takes 84 ``pclk`` cycles. The two clocks may shift
 together or one at a time. The project's shift check passed on every chain
-in the release 1.1 run, on the netlist of ``6_final`` with the reordered
+in the release 1.2 run, on the netlist of ``7_eco`` with the reordered
 chain list, with each clock alone and with both together.
 
 Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_en`` at
@@ -385,21 +394,21 @@ resistance are in neither analysis.
      - load
      - ``VDD``
      - ``VSS``
-   * - own check, release 1.1 run
+   * - own check, release 1.2 run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - cells at an activity of 0.1 on every input, propagated, and 3 mW
        in every macro
      - 1.61% (10.20 mV)
      - 1.59% (10.00 mV)
-   * - own check with the workload, release 1.1 run
+   * - own check with the workload, release 1.2 run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
        in every macro
-     - 0.40% (2.50 mV)
+     - 0.40% (2.51 mV)
      - 0.38% (2.39 mV)
-   * - sign-off, release 1.1 run
+   * - sign-off, release 1.2 run
      - every M9 strap, ideal
      - ``TT``, 0.7 V
      - the workload run, 69.2 mW
@@ -409,11 +418,11 @@ resistance are in neither analysis.
 The own check is the one that follows the bump plan. With the default
 activity it runs on parasitics estimated from placement. Its script then
 reports 79.30 mW of cells and 30.00 mW of macros, while the solver reports
-83.8 mW in all (release 1.1 run). With the workload the script reports
+83.8 mW in all (release 1.2 run). With the workload the script reports
 18.67 mW of cells and 30.00 mW of macros and the solver 23.3 mW. The two
 have not been reconciled yet.
 
-.. list-table:: Block power with the workload's activity, release 1.1 run (mW)
+.. list-table:: Block power with the workload's activity, release 1.2 run (mW)
    :header-rows: 1
 
    * - group
@@ -421,7 +430,7 @@ have not been reconciled yet.
      - ``SS_EOL``
    * - clock tree
      - 5.83
-     - 5.67
+     - 5.66
    * - flops
      - 4.16
      - 3.57
@@ -439,7 +448,7 @@ have not been reconciled yet.
      - 353.9
 
 These figures come from the project's power report (``make power``) on
-``6_final`` with sign-off's parasitics of each corner. The activity is that
+``7_eco`` with sign-off's parasitics of each corner. The activity is that
 of the testbench's workload run over its measured window (18,000 records in
 54,000 ``clk`` cycles at 1.12 ns), taken without cell delays, so glitch
 power is left out. Leakage is 1.42 mW of the block's figure at ``TT`` and
@@ -500,16 +509,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/gemlik_ct/views/``
-from the database that ``FINAL_STAGE`` names. The release 1.1 run judged
-``6_final``, the finishing stage's database, and did not run the ECO round.
-A round run by hand on a copy of the release 1.1 layout routed clean, but
-its finishing stage's extraction left 119 pins over the 75 ps transition
-limit after its own SLVT swaps, where sign-off found none on ``6_final``
-(see Open items). ``manifest.txt`` beside the views lists each file with its
-source database, the commit that made it and its md5. For the release 1.1
-run it names ``6_final.odb`` and commit d7e452a for every file:
+from the database that ``FINAL_STAGE`` names, ``7_eco`` by default.
+``manifest.txt`` beside the views lists each file with its source database,
+the commit that made it and its md5. For the release 1.2 run it names
+``7_eco.odb`` and commit a08e817 for every file:
 
-.. list-table:: Hand-off views, release 1.1 run (commit d7e452a)
+.. list-table:: Hand-off views, release 1.2 run (commit a08e817)
    :header-rows: 1
 
    * - view
@@ -518,108 +523,181 @@ run it names ``6_final.odb`` and commit d7e452a for every file:
      - md5
    * - layout
      - ``gemlik_ct.gds``
-     - ``6_final``, as streamed by the finishing stage
-     - ``d76782fb5f024fbb044b200b244690a7``
+     - ``7_eco``, as streamed by the ECO round's finishing step
+     - ``6400e54e31d6b83586b547a4b84c416a``
    * - abstract
      - ``gemlik_ct.lef``
-     - ``6_final``
+     - ``7_eco``
      - ``4dc54b6049bee26f17dd339b7697c141``
-   * - timing model, ``SS_EOL``
+   * - timing model, ``SS_EOL``, late
      - ``gemlik_ct_SS_EOL.lib``
-     - ``6_final`` with its SPEF
-     - ``21f6e8d452395fe813656dc89e25b747``
-   * - timing model, ``TT``
+     - ``7_eco`` with its SPEF
+     - ``db56b29c10e09b446d5c1b2aadd4b9cd``
+   * - timing model, ``SS_EOL``, early
+     - ``gemlik_ct_SS_EOL_early.lib``
+     - ``7_eco`` with its SPEF
+     - ``4b767f2f2f794a0e4784cf6fb9ef1cde``
+   * - timing model, ``TT``, late
      - ``gemlik_ct_TT.lib``
-     - ``6_final`` with its SPEF
-     - ``b26227523e57b6459159e038cd194ae9``
-   * - timing model, ``FF``
+     - ``7_eco`` with its SPEF
+     - ``4be05885a269b3cd6da603974119f4c1``
+   * - timing model, ``TT``, early
+     - ``gemlik_ct_TT_early.lib``
+     - ``7_eco`` with its SPEF
+     - ``92eed3ac26e8a6a18b56f4831e6fac42``
+   * - timing model, ``FF``, late
      - ``gemlik_ct_FF.lib``
-     - ``6_final`` with its SPEF
-     - ``5d8426b21a414fbd5979347696b0e0ff``
+     - ``7_eco`` with its SPEF
+     - ``c3fcaa3f3429cf3848cc244d880ab823``
+   * - timing model, ``FF``, early
+     - ``gemlik_ct_FF_early.lib``
+     - ``7_eco`` with its SPEF
+     - ``e424ad495dbadc07e87821f610f30092``
    * - netlist without supply pins
      - ``gemlik_ct.v``
-     - ``6_final``
+     - ``7_eco``
      - ``b2f2f54061b8d4b4759e9aa16d68e899``
    * - netlist with supply pins
      - ``gemlik_ct_pg.v``
-     - ``6_final``
+     - ``7_eco``
      - ``f066acbc3ede6d0805fa145e5dcfd09d``
    * - parasitics, ``SS_EOL``, ``TT``, ``FF``
      - ``gemlik_ct_SS_EOL.spef``, ``gemlik_ct_TT.spef``,
        ``gemlik_ct_FF.spef``
-     - ``6_final``
-     - ``20f0641393c6f56059d22cc7b4ea7ee4`` (all three)
+     - ``7_eco``
+     - ``46d315f299039c34affe64147b50c718`` (all three)
    * - constraints, ``func``
      - ``gemlik_ct_func.sdc``
-     - ``6_final``
-     - ``cab0d8ed6838eb5ce5f025259cada95b``
+     - ``7_eco``
+     - ``1545f5908cd6294b74c0177f21a6837d``
    * - constraints, ``shift``
      - ``gemlik_ct_shift.sdc``
-     - ``6_final``
-     - ``3c057d8f435489384090168ad92eaf8b``
+     - ``7_eco``
+     - ``ad34831f445d57be862a1c462e858e01``
 
-The abstract has the same md5 as release 1.0's and the first full pass's,
-since neither the outline nor any pin changed. Every other view differs from
-release 1.0's.
+The abstract and both netlists have the same md5 as in release 1.1, since
+the ECO round changed no cell and no pin moved. The GDS is byte for byte
+the ``7_eco.gds`` that sign-off read. The constraint views give every port
+delay from the register whose clock arrival is nearest the mean
+(``u_ingress0.g_entry[4].data[139]_reg`` on ``clk`` and
+``u_regs.u_bridge.prdata[5]_reg`` on ``pclk`` in this run). Release 1.1
+took another ``clk`` register, so both constraint views differ from release
+1.1's although the budgets are the same. The kit has one set of extraction
+rules, so the three SPEF files carry the same parasitics under each corner's
+name.
 
-The kit has one set of extraction rules, so the three SPEF files carry the
-same parasitics under each corner's name. The timing models were written
-with the ``func`` constraints less ``set_driving_cell``, so the chip's own
-driver is timed into each input.
+The timing models come in pairs. For each corner the late model carries
+clock-to-output delays from the derated late paths and the early model
+from the derated early paths, and both carry the setup and hold checks of
+the inputs with the constraints' derates. A top must read the late model as
+its max library and the early one as its min library. In OpenSTA that is:
 
-In the release 1.1 run every view was read back (``make check_views``). The
-GDS has the LEF's outline and both netlists link with 56,775 instances.
-Against flat timing of the same views, the timing models were up to 34.9 ps
-optimistic in setup, 16.2 ps in input hold and 307.5 ps in output hold at
-``SS_EOL`` (161.0 ps in output hold at ``FF``, both at ``in1_ready``), and
-the check failed on 53 of its 56 comparisons.
-The first full pass's read-back traced the same gap to two causes (Hand-off
-views and their read-back, Timing model against flat timing). A model
-carries no on-chip variation derate, and each output's single
-clock-to-output table serves hold as well. The chip should therefore take
-hold at the block's ports from flat timing (netlist and SPEF) rather than
-from the models.
+.. code-block:: tcl
+
+   read_liberty -max gemlik_ct_SS_EOL.lib
+   read_liberty -min gemlik_ct_SS_EOL_early.lib
+
+Either model read alone is safe for the checks at the inputs, but hold at
+the outputs is right only with the early model. Each output's tables are
+moved so that they give the derated arrival at the constraints' 4 fF load
+plus the model pin's own capacitance, and they keep the slope of
+``write_timing_model``'s table at other loads. The models were written with
+the ``func`` constraints less ``set_driving_cell``, so the chip's own driver
+is timed into each input, and they cover the functional mode only.
+``write_timing_model``'s own output is kept in ``views/model_raw``. It is
+not a hand-off view, since it carries no derates and times hold at the
+outputs from the late paths.
+
+In the release 1.2 run every view was read back (``make check_views``), and
+the check passed. The GDS has the LEF's top cell and outline, and both
+netlists link with 56,775 instances. The check then times 14 ports against
+their own clock with budgets of 0, once through the late and early models
+read as above and once flat on the netlist and SPEF. The inputs get a
+10 ps edge, and the outputs see 10 fF so that the comparison does not fall
+on the tables' 4 fF anchor. No comparison was optimistic by more than the
+check's 5 ps limit:
+
+.. list-table:: Model minus flat slack, worst of the 14 ports, release 1.2 run (ps, positive is optimistic)
+   :header-rows: 1
+
+   * - check
+     - ``SS_EOL``
+     - ``FF``
+   * - setup at the inputs
+     - +3.3 (``in1_valid``)
+     - +2.9 (``alarm_ready``)
+   * - hold at the inputs
+     - -2.7 (``paddr[5]``)
+     - -2.2 (``in0_valid``)
+   * - setup at the outputs
+     - +1.9 (``in1_ready``)
+     - +1.1 (``in1_ready``)
+   * - hold at the outputs
+     - +0.4 (``alarm_data[7]``)
+     - +0.1 (``alarm_data[7]``)
+   * - comparisons over 5 ps
+     - 0 of 28
+     - 0 of 28
+
+In release 1.1, with one model per corner, 53 of the 56 comparisons were
+over 5 ps and output hold was up to 307.5 ps optimistic. The read-back's
+bad input reads ``write_timing_model``'s own model as both the late and the
+early view, and the check failed on it at 49 items. The flat sessions of
+the read-back were not compared with ``make reports``, which ``make
+signoff`` runs after the read-back, so the check printed "not compared" for
+them. At ``SS_EOL`` in ``func`` they read setup +31.03 ps and hold
++31.47 ps, the same as sign-off.
+
+The models leave out the following, and the chip must allow for it:
+
+- The input checks are scalar and were measured with an ideal input edge,
+  so a slow edge at an input is not modelled. The 3.3 ps above comes from
+  the read-back's 10 ps edge, and a slower edge can be expected to cost
+  more.
+- At the outputs the tables leave out the derate on load beyond the 4 fF
+  anchor, which accounts for the 1.9 ps above at 10 fF (run record Hand-off
+  views and their read-back, Late and early models). A heavier load leaves
+  out more.
+- The clock tree path arcs (``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on ``clk`` and ``pclk``) are kept as written,
+  without derates.
+- The ``TT`` models are read back and timed, but no flat ``TT`` session was
+  run to compare them with.
+
+Flat timing on the netlist with the SPEF stays the reference view for the
+block's ports, and it is what to use where the models leave something out,
+for example a slow input edge or the ``shift`` mode.
 
 Open items
 ----------
 
-Sign-off has nothing open. These are the rows of ``signoff/pending`` after
-the release 1.1 run (last changed in commit 1955c38), all three of them the
-project's own checks, with what each means for the chip. The figures are
-from the release 1.1 run unless the row says otherwise.
+Nothing is open. Sign-off passed, every own check passed, and
+``signoff/pending`` has no row after the release 1.2 run. The three rows
+that release 1.1 left open, all of them the project's own checks, were
+closed as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
-     - meaning for the chip
-   * - clock trunk layers (``trunk_layers``, own check)
-     - 5.12 um of wire and 8 vias below M6 beyond pin access on 3 of the
-       187 trunk nets, mostly M5 runs between the M5 power straps on the way
-       to tap buffer inputs (3.90 um on ``clk_trunk_rib_north_0_6_net``)
-     - inside the block. The clock checks pass with these pieces in place.
+     - what closed it
+     - release 1.2 figure
+   * - clock trunk layers (``trunk_layers``)
+     - the routing stage routes again every trunk net that the detailed
+       router left with wire below M6 beyond pin access (run record Closure
+       of the first full pass's misses, Third round)
+     - 0.00 um of wire and 0 vias below M6 beyond pin access on the 187
+       trunk nets (own check)
    * - ECO round (``eco_round``)
-     - not part of the release 1.1 run. Run by hand on a copy of its layout
-       (commit d7e452a), the round changed 2,127 cells and routed clean, and
-       its finishing stage read 139 pins over 75 ps at ``SS_EOL``, and 119
-       after 20 SLVT swaps, mostly on the round's own long-wire buffers
-       (run record ECO round, The round on the release 1.1 layout)
-     - the views and every figure here come from ``6_final``, the database
-       before the round
-   * - timing models against flat timing (``views_model``, own check)
-     - 53 of the read-back's 56 comparisons fail. The models are up to
-       34.9 ps optimistic in setup, 16.2 ps in input hold and 307.5 ps in
-       output hold at ``SS_EOL``, and 161.0 ps in output hold at ``FF``.
-     - at the block's ports. The chip must take hold at the ports from flat
-       timing (netlist and SPEF), as Hand-off views above says, and should
-       allow for the models' setup optimism as well.
-
-The hold misses at ``FF`` on the ``scan_in`` pins and the pins over the
-transition limit at ``SS_EOL``, open in release 1.0, are closed in release
-1.1 (hold at ``FF`` +5.3 ps, worst transition 74.5 ps at ``SS_EOL``, both
-from sign-off). The clock checks' bad input, also open in release 1.0, now
-fails them (see Clocks).
+     - the round repairs only what is within a small margin of sign-off's
+       limits on the finished layout's extraction, and ``make signoff`` runs
+       it (run record ECO round, Taking only what is left)
+     - nothing to repair, and sign-off passed on ``7_eco``
+   * - timing models against flat timing (``views_model``)
+     - a late and an early model for each corner with the constraints'
+       derates (run record Hand-off views and their read-back, Late and
+       early models)
+     - at most 3.3 ps optimistic, 0 of 56 comparisons over 5 ps (own check)
 
 Not yet available
 -----------------
@@ -628,9 +706,11 @@ No run has produced the following yet, so these notes do not give it:
 
 - timing of a scan capture cycle
 - power at ``FF`` with the workload's activity
+- timing models of the ``shift`` mode, and a flat comparison of the ``TT``
+  models
 - an IR analysis with the chip's grid, bump resistance or any other bump
   alignment
 - a route of the block into a chip, DRC across its boundary, or an analysis
   of neighbours at any distance from its edges
-- an explanation of the gap between the timing model's clock tree paths and
+- an explanation of the gap between the timing models' clock tree paths and
   the own check's insertion figures, and of the IR check's two power totals
