@@ -102,7 +102,7 @@ and maximum clock tree paths.
    * - corner
      - ``clk`` mean at the registers (sign-off)
      - ``clk`` earliest and latest sink (own check)
-     - ``clk`` clock tree path in the timing model, min and max, rising
+     - ``clk`` clock tree path in the timing models, min and max, rising
      - ``pclk`` mean at the registers (sign-off)
      - ``pclk`` earliest and latest sink (own check)
    * - ``SS_EOL``
