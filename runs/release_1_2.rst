@@ -36,7 +36,13 @@ Verdicts
 sign-off limits beside it. The limits file in ``signoff/`` is the locked
 one, and ``signoff lock`` passes in the working tree.
 
-RELEASE_VERDICT
+The ``--release`` run on the same build passed too, with its figures
+compared against ``runs/signoff.csv`` (the ``record`` check):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gemlik_ct: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 .. code-block:: text
 

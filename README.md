@@ -30,7 +30,10 @@ off, and every one of the project's own checks passes**: its release run,
 `runs/release_1_2.rst`), gave SIGNOFF PASS with 27 checks passed and ended
 with status 0, and every figure below comes from that run unless marked.
 `make signoff` now runs the ECO round, which found nothing to repair, and
-sign-off judges its database, `7_eco`. RELEASE_LINE
+sign-off judges its database, `7_eco`.
+`signoff run signoff/gemlik_ct.toml -D stage=7_eco --release` on the same
+build gave SIGNOFF PASS with 28 checks passed (the release bars, and the
+run's figures compared with `runs/signoff.csv`).
 `signoff/pending` holds no row. Release 1.1 (commit d7e452a,
 `runs/release_1_1.rst`) left three own checks open: trunk wire below M6,
 the ECO round and the hand-off Liberty models, which the routing stage, the
