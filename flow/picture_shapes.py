@@ -90,6 +90,8 @@ def main():
         shapes["cells"][unit].append(box_um(inst.getBBox(), dbu))
 
     # Clock nets with their wires by layer, own trunk apart from the tree builder's nets
+    # Pin access as the trunk report reads it from the technology
+    pitch, landing = trunk_report.pin_access_margin(db.getTech())
     for level, net, _, _ in trunk_report.trunk_nets(block, "clk"):
         wire = net.getWire()
         if wire is None:
@@ -105,7 +107,7 @@ def main():
                 if shape.isVia():
                     continue
                 shapes[group].append([shape.getTechLayer().getName()] + box_um(shape, dbu))
-        _, pieces = trunk_report.measure(net, trunk_report.PIN_ACCESS_UM * dbu)
+        _, pieces = trunk_report.measure(net, pitch + landing)
         for kind, _, (x0, y0, x1, y1), _, beyond in pieces:
             if (kind == "wire" and beyond > 0.001 * dbu) or (kind == "via" and beyond):
                 shapes["beyond"].append([x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu])
