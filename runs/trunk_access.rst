@@ -220,3 +220,92 @@ either. None of the three changes has a routed layout, so all three were
 taken back out of the tree and routing stages, which stay as in the
 candidate run. The rule and the report stay, and ``trunk_layers`` stays
 open in ``signoff/pending``.
+
+Fourth attempt: the trunk routed again on the routed layout
+------------------------------------------------------------
+
+The three attempts above routed the trunk while M2 to M5 were empty or
+nearly so, and the router took the free low layers beside the pins. Here
+the trunk is routed again on a routed layout, where every other net keeps
+its wires on M2 to M5. The trials ran beside the release 1.3 run on the
+candidate's ``5_route.odb`` (commit dc3ddb9, the same routing as the release
+run's, whose ``6_final.def`` has the same md5 sum). Their scripts are in
+``runs/trials/``; they are not part of the flow.
+
+x8 (``runs/trials/trunk_reroute.tcl``, six threads) takes every trunk net
+with wire below M6 beyond pin access (182 by the routing stage's own count),
+clears its wires, moves its guides to M6 and M7 with each pin's pin-access
+box on M2 to M5, as the second attempt did, and runs the detailed router on
+the routed database. Each round took about 20 minutes and ended with 0
+violations. A second round on the nets still beyond gained nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - beyond pin access
+     - vias beyond
+     - nets
+     - M2, M3, M4, M5 beyond
+     - pieces up to 0.1, 0.5, 1 um and longer
+   * - candidate ``5_route`` (release 1.3 routing)
+     - 301.85 um
+     - 1,323
+     - 183 of 187
+     - 31.4, 155.1, 68.2, 47.1 um
+     - 924, 546, 112, 43
+   * - x8, first round (0 violations)
+     - 168.95 um
+     - 575
+     - 168
+     - 
+     - 
+   * - x8, second round (0 violations)
+     - 168.66 um
+     - 582
+     - 167
+     - 9.0, 81.1, 38.7, 39.9 um
+     - 425, 308, 78, 17
+   * - x9e, obstructions (0 violations with them in place)
+     - 231.15 um
+     - 597
+     - 165
+     - 26.3, 133.4, 45.3, 26.1 um
+     - 414, 327, 93, 47
+
+Figures from ``tests/trunk_report.py`` on each database; the layers and the
+piece counts add up its ``--pieces`` listing (wire beyond pin access only).
+Most of what is left is short: M5 steps of 0.1 to 0.3 um from the stack
+over a pin to an M6 track that is free, and M3 runs between neighbouring
+clock gate inputs. The router leaves a guide at track resolution whenever
+that is cheaper than the climb, and on the routed layout it still finds
+room for it.
+
+x9 adds obstructions to x8's first round (``runs/trials/trunk_obstruct/``):
+every free area of M2 to M5 within 1.5 um of a trunk pin, outside the
+pin-access boxes, is obstructed, and the obstructions are cut clear of every
+other shape. The first version (x9a) kept them 0.036 to 0.048 um from other
+shapes and left 107,043 violations after the first pass, 80,003 of them M4
+spacing. Their count fits the wide-metal spacing of 0.072 um, so the router
+seems to have treated the obstructions as wide metal although
+``setEffectiveWidth`` was set to the minimum width; we did not read its
+marker file to confirm it. With 0.06 um on
+M2 and M3, 0.1 um on M4 and M5 and the M4 and M5 holes grown by 0.072 um
+(x9b), the first pass left 692 violations, but the router stopped in the
+third pass with DRT-1231 (no access point) on ``u_counters.add_word[21]_reg/D``
+and ``u_table.bg_word1[36]_reg/SI``. Keeping other cells' pins 0.04 um and
+then 0.1 um clear on M2 and M3 (x9c, x9d) stopped the same way. x9e also
+cleared those two pins' nets, as the ECO round does on DRT-1231, and
+converged to 0 violations in seven passes (619, 150, 137, 4, 2, 2, 0; 37
+minutes at four threads), but with 231.15 um beyond pin access: the gaps
+left around other shapes and pins, which the router must be able to use,
+are where the trunk now runs, mostly on M3.
+
+Neither trial reaches the rule, and neither is in the flow: x8 would add
+about 20 minutes of routing for 44% less trunk wire below M6, with its
+timing and clock figures not measured, and release 1.3 was already
+running. The best routed figure is x8's, 168.66 um and 582 vias on 167 of
+187 nets. What remains points to a router that cannot be told to keep a
+net's low layers inside pin access: the closing step would be to draw the
+via stacks from each trunk pin to M6 as the net's own fixed wiring before
+the router runs, or to route the trunk on M6 and M7 outside the router.
