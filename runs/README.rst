@@ -288,3 +288,13 @@ whose scripts and RTL the run used.
      - 0 (router)
      - 
      - ``recovery.rst``
+   * - release 1.3 run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone
+     - 077831e
+     - sign-off, SIGNOFF PASS (27 passed), views, own checks, power
+     - +143.0
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 7,756.2
+     - ``release_1_3.rst``

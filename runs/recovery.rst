@@ -9,7 +9,8 @@ judged at placement, the tree stage or global route on copies of release
 1.2's databases before any detailed route. The detailed records are
 ``place_rebuild.rst`` (placement), ``route_repair.rst`` (clock gate enables
 and the routing stage's slew repair) and ``trunk_access.rst`` (trunk pin
-access). The candidate run below took all of them together.
+access). The candidate run below took all of them together, and the release
+run of 1.3 rebuilt it from a clean checkout (Release run, below).
 
 Placement repair trees
 ----------------------
@@ -124,13 +125,16 @@ else:
 setup +143.0 ps at ``SS_EOL`` and hold +6.43 ps at ``FF``, the worst data
 transition 73.8 ps.
 
+The table sets release 1.2's figures against those of the release 1.3 run
+(``release_1_3.rst``), which rebuilt this layout from a clean checkout.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2 (sign-off run)
-     - candidate, dc3ddb9
-     - source for the candidate
+     - release 1.3 run, 077831e
+     - source in the release run
    * - standard cells (taps and fill excluded)
      - 56,765
      - 49,794
@@ -153,7 +157,7 @@ transition 73.8 ps.
      - buffer report
    * - routing-stage repair buffers, slew and long wires
      - 2,315 and 1,684
-     - 1,188 and 1,261
+     - 1,188 and 1,262
      - buffer report
    * - scan enable trees, ports, clock tree, gate enables
      - 615, 478, 351, none
@@ -166,15 +170,15 @@ transition 73.8 ps.
    * - setup WNS ``func`` ``SS_EOL``, ``TT``, ``FF``
      - +31.0, +231.2, +308.0 ps
      - +143.0, +310.0, +362.8 ps
-     - sign-off, second ECO round
+     - sign-off
    * - setup WNS ``shift`` ``SS_EOL``
      - +903.9 ps
      - +930.0 ps
-     - sign-off, second ECO round
+     - sign-off
    * - hold WNS ``SS_EOL``, ``TT``, ``FF`` (both modes)
      - +31.5, +14.6, +5.3 ps
      - +28.5, +15.2, +6.4 ps
-     - sign-off, second ECO round
+     - sign-off
    * - TNS, setup and hold
      - 0
      - 0
@@ -182,7 +186,7 @@ transition 73.8 ps.
    * - worst data transition
      - 74.5 ps
      - 73.8 ps
-     - sign-off, second ECO round
+     - sign-off
    * - clock insertion ``SS_EOL``, ``TT``, ``FF``
      - 291.1, 223.2, 198.5 ps
      - 290.2, 222.3, 197.8 ps
@@ -221,25 +225,31 @@ transition 73.8 ps.
      - own check
    * - detailed routing time, violations
      - 31.5 min, 0
-     - 31.0 min, 0
+     - 28.4 min, 0
      - route log
 
-What was not run or is still open
----------------------------------
+Release run
+-----------
 
-The candidate is not a release run: it started from release 1.2's
-synthesis, scan and floorplan outputs, and its hold figures come from a
-second ECO round run by hand on its database with the scripts that now stand
-in ``flow/eco.tcl``. The release run, one ``make signoff`` on a clean
-checkout, is still to be made. Sign-off's full run on the second round's
-database, the views, the own checks on it and its workload power were not
-run, and ``make power`` and the own checks ran on the first round's
-``7_eco``.
+The release run (``release_1_3.rst``), one ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean clone of commit 077831e, rebuilt the
+candidate's layout exactly up to finishing (``1_synth.v`` and
+``6_final.def`` have the candidate's md5 sums). Its ECO round, with the 6 ps
+margin, added four hold buffers and repaired one net for transition, and
+sign-off gave SIGNOFF PASS with 27 checks passed. The table above gives that
+run's figures; they equal the candidate's after its second ECO round, apart
+from one more long-wire buffer from the transition repair.
 
-The trunk's pin access stays open (``trunk_access.rst``). The rebuilt
-placement trees at a 20% margin gave 236 fewer cells at global route than
-10% but have no routed layout, so the flow keeps 10% (``place_rebuild.rst``).
-Setup slack is now well above release 1.2's, and hold at ``FF`` rests on the
-ECO round. Fresh global routes of the trial databases read some ``g_hash``
-scan hops 1 to 2 ps under zero at ``FF``, which the routing stage's own
-repair covers but which show how little the routes leave at that corner.
+What is still open
+------------------
+
+The trunk's pin access stays open (``trunk_access.rst``): the release run
+reads 301.85 um and 1,323 vias below M6 beyond pin access on 183 of 187
+trunk nets. The rebuilt placement trees at a 20% margin gave 236 fewer
+cells at global route than 10% but have no routed layout, so the flow keeps
+10% (``place_rebuild.rst``). Setup slack is now well above release 1.2's,
+and hold at ``FF`` rests on the ECO round, which found 4.43 ps before its
+repair in the release run. Fresh global routes of the trial databases read
+some ``g_hash`` scan hops 1 to 2 ps under zero at ``FF``, which the routing
+stage's own repair covers but which show how little the routes leave at
+that corner.

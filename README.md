@@ -9,8 +9,6 @@ three cycles (297.6 Mpps) at 892.86 MHz on ASAP7, closed at end-of-life
 timing. The block is one flat level, `gemlik_ct`, with ten 256x128 SRAM
 macros. Being flat, its sign-off timing is its flat timing.
 
-![Placed cells by unit, macros and clock trunk](runs/images/layout_units.png)
-
 ## RTL freeze
 
 The RTL was frozen at commit 9aa43fa, and the outline derived from its
@@ -24,98 +22,80 @@ to more than 0.1 point away from 52%.
 
 ## Status
 
-Release 1.2 is commit a08e817 (tag `v1.2`). **The signoff command signs it
-off, and every one of the project's own checks passed at release.** Its
-release run, `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone
-(record in `runs/release_1_2.rst`), gave SIGNOFF PASS with 27 checks passed
-and ended with status 0, and `signoff run signoff/gemlik_ct.toml -D
-stage=7_eco --release` on the same build gave SIGNOFF PASS with 28 checks
-passed. Every figure of the table below comes from that run unless marked.
+Release 1.3 is commit 077831e (tag `v1.3`). **The signoff command signs it
+off.** Its release run, one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+on a clean clone with an empty build, from synthesis to the workload power
+(record in `runs/release_1_3.rst`), gave SIGNOFF PASS with 27 checks
+passed and wrote `runs/signoff.csv`. `signoff run signoff/gemlik_ct.toml -D stage=7_eco --release` on the same
+build gave SIGNOFF PASS with 28 checks passed. Every own check passed
+apart from the trunk report, which fails (below), and every own check's bad
+input failed its check as it must, so the run ended with status 1. Every
+figure below comes from that run unless marked; the commits after 077831e
+change the run records (with trial scripts in `runs/trials/`, outside the
+flow), the pending list, the README and the pictures' script only.
 
-The trunk figure of release 1.2 rested on a loose rule. The trunk report
-then counted every M1 to M5 piece of a trunk net within 2 um of one of its
-pins as pin access, which on this layout held 563.6 um of wire on M2 to M5,
-up to a 3.02 um M4 run joined to 2.66 um of M3. The specification (Clocking)
-now defines pin access from the via stack, as the pin's box grown by
-0.091 um, and the trunk report judges that rule. Read so, release 1.2 has
-313.76 um of wire and 1,332 vias below M6 beyond pin access on 182 of its
-187 trunk nets, so its trunk row is not met (`runs/release_1_2.rst`, Pin
-access in the trunk figure). `signoff/pending` holds that item as
-`trunk_layers`.
+Release 1.3 recovers area: the placement, tree, routing and ECO changes of
+`runs/recovery.rst` take the block from 56,765 to 49,794 standard cells with
+more setup and hold margin than release 1.2 had. Its trunk row is not met:
+301.85 um of wire and 1,323 vias below M6 beyond pin access on 183 of the
+187 trunk nets. Four attempts (`runs/trunk_access.rst`) have not closed it,
+and `signoff/pending` holds it as `trunk_layers` with its best figures.
 
-Release 1.3 is not made yet. Its scripts are in place: the placement, tree,
-routing and ECO changes of `runs/recovery.rst` take the block from 56,765 to
-49,794 standard cells. A candidate run (`make signoff THREADS=8` in a working
-build at commit dc3ddb9, before the ECO round's hold margin was raised) is
-the source of the second table. Three attempts at the trunk's pin access
-(`runs/trunk_access.rst`) have no routed layout, so the tree and routing
-stages route the trunk as the candidate did and the trunk row stays open.
+![Placed cells by unit, macros and clock trunk, release 1.3](runs/images/release_1_3_layout.png)
 
-| target for release 1.3 | release 1.2 | candidate | met by the candidate |
+| target for release 1.3 | release 1.2 (a08e817) | release 1.3 (077831e) | met |
 |---|---|---|---|
-| standard cells (taps and fill excluded) | 56,765 | 49,794 (24,162 logic with 153 ties, 8,274 flops, 16,332 buffers and inverters, 1,026 clock cells; own check and buffer report) | yes, at most 50,000 |
-| setup WNS at `SS_EOL`, `func` | +31.0 ps | +143.0 ps (`TT` +310.0, `FF` +362.8; `shift` +930.0 at `SS_EOL`; sign-off, TNS 0) | yes |
-| hold WNS at `FF`, both modes | +5.3 ps | +6.4 ps (`SS_EOL` +28.5, `TT` +15.2; sign-off, TNS 0) | yes |
-| clock insertion, skew, transition (`SS_EOL`, `TT`, `FF`) | 291.1 / 223.2 / 198.5, 48.3 / 40.4 / 38.2, 42.5 / 39.4 / 39.7 ps | 290.2 / 222.3 / 197.8, 53.4 / 44.9 / 42.4, 41.8 / 38.6 / 39.3 ps (own check) | yes |
-| data transition | 74.5 ps worst | 73.8 ps worst, no pin over 75 ps (sign-off) | yes |
-| workload power `TT`, `SS_EOL` | 46.6, 44.2 mW | 46.5, 44.2 mW (46.485, 44.188; `make power`) | yes |
-| standard-cell leakage at `SS_EOL` | 1.075 mW | 1.112 mW (`make power`) | reported |
-| SLVT share | 2.63% | 4.38% of cells (own check) | yes, at most 25% |
-| utilization, die | 56.72%, 40,940 um2 | 56.02%, 40,940 um2, outline unchanged (own check) | yes |
-| trunk below M6 beyond pin access (0.091 um rule) | 313.76 um, 1,332 vias, 182 nets | 301.85 um, 1,323 vias, 183 of 187 nets (own check) | no |
-| `signoff run` | SIGNOFF PASS | SIGNOFF FAIL on `record` alone, 28 passed (the candidate's own `7_eco`): its figures moved from `runs/signoff.csv`, which holds release 1.2's (cell area 7,755.8 against 8,029.9 um2, setup +143.0 against +31.0 ps); sign-off placed cells 49,790 | open until a release run records them |
+| `signoff run` | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | yes |
+| standard cells (taps and fill excluded) | 56,765 | 49,794: 24,162 logic (153 ties), 8,274 flops, 16,332 buffers and inverters, 1,026 clock cells (design figures) | yes, at most 50,000 |
+| buffers by origin (`make buffer_report`) | placement 7,411, hold 5,078, routing slew 2,315 and long wires 1,684, scan enable 615, ports 478, clock 351 | placement 5,338, hold 2,589 (nearly all HB4xp67), routing slew 1,188 and long wires 1,262, scan enable 297, ports 478, clock 351, clock gate enables 241, capacitance and fanout 4, one synthesis buffer; inverters 4,937 | reported |
+| setup WNS at `SS_EOL`, `func` | +31.0 ps | +143.0 ps (`TT` +310.0, `FF` +362.8; `shift` +930.0, +997.1, +1,028.3; TNS 0; sign-off) | yes, at least +31.0 |
+| hold WNS at `FF`, both modes | +5.3 ps | +6.4 ps (`SS_EOL` +28.5, `TT` +15.2; TNS 0; sign-off) | yes, at least +5.3 |
+| clock insertion, skew, transition (`SS_EOL`, `TT`, `FF`) | 291.1 / 223.2 / 198.5, 48.3 / 40.4 / 38.2, 42.5 / 39.4 / 39.7 ps | 290.2 / 222.3 / 197.8, 53.4 / 44.9 / 42.4, 41.8 / 38.6 / 39.3 ps, both modes (own check) | yes, 350 / 80 / 45 ps |
+| data transition | 74.5 ps worst | 73.85 ps worst, no pin over 75 ps (sign-off) | yes |
+| workload power `TT`, `SS_EOL` (`make power`) | 46.635, 44.237 mW | 46.485, 44.188 mW | yes |
+| standard-cell leakage at `SS_EOL` | 1.075 mW | 1.112 mW | reported |
+| SLVT share | 2.63% of cells | 4.38% of cells, 6.25% of cell area (design figures) | yes, at most 25% |
+| utilization, die | 56.72%, 40,940 um2 | 56.02%, 40,940 um2, outline unchanged (design figures) | yes |
+| trunk below M6 beyond pin access (0.091 um rule) | 313.76 um, 1,332 vias, 182 nets | 301.85 um, 1,323 vias, 183 of 187 nets (own check) | no, pending |
 
-The candidate's figures come from two runs on one build. `make signoff
-THREADS=8` at commit dc3ddb9 made the layout, its ECO round (two nets
-repaired for transition), the own checks, sign-off and `make power`. That
-round still left `FF` hold at +4.4 ps in the flow's extraction, so the ECO
-round now holds hold to 6 ps, and a second round with that margin on the
-candidate's `7_eco` (four cells added or resized, eight nets rerouted) gave
-the setup, hold, transition and cell figures above, from `signoff run
---only slack,electrical` on its database. A release run, one `make signoff`
-on a clean checkout of the release commit, has not been made.
+Release 1.2 (commit a08e817, tag `v1.2`, `runs/release_1_2.rst`) stays
+buildable from its tag. Its trunk figure rested on a loose rule: the trunk
+report then counted every M1 to M5 piece of a trunk net within 2 um of one
+of its pins as pin access, which on that layout held 563.6 um of wire on M2
+to M5, up to a 3.02 um M4 run joined to 2.66 um of M3. The specification
+(Clocking) now defines pin access from the via stack, as the pin's box grown
+by 0.091 um, and the trunk report judges that rule. Read so, release 1.2 has
+313.76 um of wire and 1,332 vias below M6 beyond pin access on 182 of its
+187 trunk nets (`runs/release_1_2.rst`, Pin access in the trunk figure).
 
-Release 1.1 (commit d7e452a, `runs/release_1_1.rst`) left three own checks
-open, trunk wire below M6, the ECO round and the hand-off Liberty models,
-which release 1.2 closed (`runs/closure.rst`, Third round; `runs/eco.rst`,
-Taking only what is left; `runs/views.rst`, Late and early models).
-
-Release 1.2's figures:
+Release 1.3's figures against the specification:
 
 | target | specification | measured | met |
 |---|---|---|---|
 | `signoff run` (every check, both modes, `SS_EOL`, `TT`, `FF`) | SIGNOFF PASS | SIGNOFF PASS, 27 passed | yes |
-| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +31.0 ps in `func`, +903.9 ps in `shift` (sign-off) | yes |
-| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` +31.5 ps, `TT` +14.6 ps, `FF` +5.3 ps, both modes (sign-off) | yes |
-| data transition | 75 ps | no pin over, worst 74.5 ps at `SS_EOL` (sign-off) | yes |
-| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 291.1, 223.2, 198.5 ps (own check) | yes |
-| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 48.3, 40.4, 38.2 ps (own check) | yes |
-| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 42.5, 39.4, 39.7 ps (own check) | yes |
-| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access (0.091 um of a pin) | 313.76 um and 1,332 vias on 182 of 187 trunk nets under the pin-access rule that the specification now gives; the 2 um reach of the release run passed it (own check). Best so far 28.17 um and 141 vias on 92 nets with the trunk routed alone, not on a routed layout (`runs/trunk_access.rst`) | no |
-| routing, shorts and opens, LVS, GDS | clean | 0 router violations, 0 overflow; sign-off `routing`, `lvs` and `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
+| setup at `SS_EOL`, 1,120 ps | no violation | worst slack +143.0 ps in `func`, +930.0 ps in `shift` (sign-off) | yes |
+| hold at `SS_EOL` and `FF` | no violation | `SS_EOL` +28.5 ps, `TT` +15.2 ps, `FF` +6.4 ps, both modes (sign-off) | yes |
+| data transition | 75 ps | no pin over, worst 73.85 ps at `SS_EOL` (sign-off) | yes |
+| clock insertion (`SS_EOL`, `TT`, `FF`) | 350 ps | 290.2, 222.3, 197.8 ps (own check) | yes |
+| clock skew over every sink (`SS_EOL`, `TT`, `FF`) | 80 ps | 53.4, 44.9, 42.4 ps (own check) | yes |
+| clock transition at every tree pin (`SS_EOL`, `TT`, `FF`) | 45 ps | 41.8, 38.6, 39.3 ps (own check) | yes |
+| clock trunk on M6 and M7 down to the leaf drivers | nothing below M6 beyond pin access (0.091 um of a pin) | 301.85 um and 1,323 vias on 183 of 187 trunk nets (own check). Best routed figure 168.66 um and 582 vias on 167 nets, from a trial outside the flow (`runs/trunk_access.rst`) | no |
+| routing, shorts and opens, LVS, GDS | clean | 0 router violations; sign-off `routing`, `lvs` and `drc` pass (deck on 87 of 432 windows, 0 judged markers) | yes |
 | antennas | none | the kit has no antenna rules (sign-off N/A) | n/a |
-| static IR drop per rail | 2% | VDD 1.61%, VSS 1.59% with the bump plan (own check); sign-off `ir` passes, fed over every M9 strap | yes |
-| SLVT share | at most 25% of cells | 2.63% of cells, 4.55% of cell area (own check) | yes |
-| outline | 1.4:1 at 52%, die at most 40,940 um2 | core 234.09 x 167.40 um, die 40,940 um2 (sign-off goal met), 56.72% after routing | yes |
-| cells | about 50,000 instances routed | 39,184 at synthesis, 56,765 placed standard cells with taps and buffers (FIFO_DEPTH 8) | see below |
+| static IR drop per rail | 2% | VDD 1.70%, VSS 1.61% with the bump plan (own check); sign-off `ir` passes, fed over every M9 strap | yes |
+| SLVT share | at most 25% of cells | 4.38% of cells, 6.25% of cell area (own check) | yes |
+| outline | 1.4:1 at 52%, die at most 40,940 um2 | core 234.09 x 167.40 um, die 40,940 um2 (sign-off goal met), 56.02% after routing | yes |
+| cells | about 50,000 instances routed | 39,184 at synthesis, 49,794 placed standard cells with buffers, 5,145 taps (FIFO_DEPTH 8) | yes |
 | sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
 | function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass (sign-off) | yes |
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
 | hand-off views read back | every view reads, models match the flat timing | every view reads back; the late and early Liberty models are within 3.3 ps of the flat timing at all 56 port comparisons, against a 5 ps bar (own check) | yes |
 
-The routed block holds 56,765 standard cells (24,921 logic, 8,274 flops,
-22,544 buffers and inverters, 1,026 clock cells) and 5,145 taps, more than
-the plan's 50,000, mostly buffers for the 75 ps transition limit and for
-hold. FIFO_DEPTH stays at 8: the cell count is an estimate, and the layout
-fits the frozen outline at 56.7%. `make buffer_report` gives the buffers by
-origin (17,961 in all, 5,078 of them for hold).
-
-In the release run every own check passed and every own check's bad input
-failed it as it must. Power from the bench's sustained workload (`make power`, release
-database and sign-off's parasitics) is 46.6 mW at `TT` and 44.2 mW at
-`SS_EOL`, of which 25.4 mW is the ten macros, an estimate from their
-typical-only view. With that activity and 3 mW in every macro, the own IR
-check read 0.40% on VDD and 0.38% on VSS.
+Power from the bench's sustained workload (`make power`, release database
+and sign-off's parasitics) is 46.5 mW at `TT` and 44.2 mW at `SS_EOL`, of
+which 25.4 mW is the ten macros, an estimate from their typical-only view.
+With that activity and 3 mW in every macro, the own IR check read 0.39% on
+VDD and 0.37% on VSS.
 
 ## Layout of the repository
 
