@@ -301,10 +301,36 @@ minutes at four threads), but with 231.15 um beyond pin access: the gaps
 left around other shapes and pins, which the router must be able to use,
 are where the trunk now runs, mostly on M3.
 
+x8 costs no timing. The clock check (``tests/clock_checks.tcl``) and the
+timing reports (``flow/reports.tcl``), each on its own OpenRCX extraction in
+``func``, read on the candidate's ``5_route.odb`` and on x8's second round
+(both before finishing and the ECO round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``5_route``
+     - x8, second round
+   * - clock insertion ``SS_EOL``, ``FF``
+     - 290.2, 197.8 ps
+     - 293.4, 200.2 ps
+   * - clock skew ``SS_EOL``, ``FF``
+     - 53.4, 42.4 ps
+     - 49.7, 39.4 ps
+   * - worst clock transition ``SS_EOL``, ``FF``
+     - 41.8, 39.3 ps
+     - 41.4, 38.7 ps
+   * - setup WNS ``SS_EOL``, ``FF``
+     - +143.03, +362.76 ps
+     - +143.32, +363.36 ps
+   * - hold WNS ``SS_EOL``, ``FF``
+     - +28.46, +4.43 ps
+     - +28.45, +5.18 ps
+
 Neither trial reaches the rule, and neither is in the flow: x8 would add
-about 20 minutes of routing for 44% less trunk wire below M6, with its
-timing and clock figures not measured, and release 1.3 was already
-running. The best routed figure is x8's, 168.66 um and 582 vias on 167 of
+about 20 minutes of routing for 44% less trunk wire below M6, and release
+1.3 was already running when it was measured. The best routed figure is x8's, 168.66 um and 582 vias on 167 of
 187 nets. What remains points to a router that cannot be told to keep a
 net's low layers inside pin access: the closing step would be to draw the
 via stacks from each trunk pin to M6 as the net's own fixed wiring before
