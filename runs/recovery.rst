@@ -203,6 +203,14 @@ The table sets release 1.2's figures against those of the release 1.3 run
      - 313.76 um, 1,332 vias, 182 nets
      - 301.85 um, 1,323 vias, 183 nets
      - trunk report
+   * - trunk wire pieces beyond pin access, by length beyond it: up to 0.1, 0.5, 1 um, longer
+     - 963, 557, 108, 49 (1,677)
+     - 924, 546, 112, 43 (1,625)
+     - trunk report, ``--pieces``
+   * - trunk wire beyond pin access on M2, M3, M4, M5
+     - 34.3, 168.9, 67.9, 42.6 um
+     - 31.4, 155.1, 68.2, 47.1 um
+     - trunk report, ``--pieces``
    * - workload power ``TT``, ``SS_EOL``
      - 46.6, 44.2 mW
      - 46.5, 44.2 mW (46.485, 44.188)
