@@ -10,27 +10,24 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is signed off. The figures here come from the release 1.2 run,
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone with an
-empty ``build/``. That target now runs the ECO round after the finishing
-stage, and sign-off judged the round's database ``7_eco`` (``FINAL_STAGE``
-at its new default). Sign-off returned SIGNOFF PASS on it, with 27 checks
-passed, and ``make signoff`` ended with status 0, because every one of the
-project's own checks passed as well. The round found nothing to repair, so
-``7_eco`` keeps the placement and wiring of the finishing stage's
-``6_final`` (``7_eco.def`` is the same file as ``6_final.def``).
+The block is signed off. The figures here come from the release 1.3 run,
+one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+commit 077831e with an empty ``build/``, from synthesis to the workload
+power (run record Release 1.3 run). Sign-off judged the ECO round's database
+``7_eco`` and returned SIGNOFF PASS with 27 checks passed, and ``signoff run
+--release`` on the same build passed 28. ``make signoff`` ended with status
+1, because one of the project's own checks fails: the clock trunk has wire
+below M6 beyond pin access (Open items, below). The ECO round added four
+hold buffers and repaired one net for transition, and routed ten nets again.
 
-Release 1.2 is commit a08e817. The clone was made at commit 7b22428 and
-built up to the clock tree, then fast-forwarded to commit a8de200 for
-routing and finishing and to a08e817 for the ECO round, the views and
-everything after them (run record Release 1.2 run). Synthesis, placement and
-the clock tree gave the same files as releases 1.0 (commit 394a7b6) and 1.1
-(commit d7e452a). The layout differs from release 1.1's where the routing
-stage routed three clock trunk nets again, and no timing figure in these
-notes moved by more than 0.5 ps. A figure from another run names that run
-(the first full pass is commit 095e9de, described in the run record First
-full pass), and a figure that no run has produced is marked as not
-available.
+Release 1.3 is commit 077831e. Against release 1.2 (commit a08e817) it
+recovers area, 49,794 standard cells against 56,765 (run record Area
+recovery and trunk pin access), so the placement, the clock tree's buffers,
+the scan order, the views and the timing figures differ from release
+1.2's. Synthesis gave the same netlist as releases 1.0 to 1.2, and the
+abstract is unchanged. A figure from another run names that run (the first
+full pass is commit 095e9de, described in the run record First full pass),
+and a figure that no run has produced is marked as not available.
 
 Outline and pins
 ----------------
@@ -39,8 +36,8 @@ The origin is the southwest corner of the die, and every instance keeps the
 same pin map, since the eight are copies of one abstract. Signal pins are at
 the die edge on M4 (west and east), M5 (north) and M7 (south). The table
 below is written from the abstract by ``doc/pin_map.py``, so it matches the
-layout and not a plan. The release 1.2 run's abstract (commit a08e817) is
-byte for byte the same as the abstracts of releases 1.0 and 1.1, and the
+layout and not a plan. The release 1.3 run's abstract (commit 077831e) is
+byte for byte the same as the abstracts of releases 1.0 to 1.2, and the
 script run on it gives the table below unchanged. After a new run,
 ``python3 doc/pin_map.py build/gemlik_ct/views/gemlik_ct.lef --source "..."``
 writes it again, with the run named in ``--source``.
@@ -82,10 +79,10 @@ needs no phase relation between them.
 
 The block builds its own clock tree from the ``clk`` pin. Every clock gate
 is cloned so that each copy drives its registers directly, and registers
-without a gate hang on free buffers at the same level. In the release 1.2
-build the tree stage reported 49 clock gates with 621 clones and 131 free
-buffers as leaf drivers, and its database is the same file as in releases
-1.0 and 1.1. The tree is described in the Gemlik-CT specification
+without a gate hang on free buffers at the same level. In the release 1.3
+run the tree stage reported 49 clock gates with 621 clones and 131 free
+buffers as leaf drivers, and gave the enables of 43 gates, whose leaf
+drivers span more than 30 um, 241 buffers of their own. The tree is described in the Gemlik-CT specification
 (Clocking).
 
 The chip's clock spine must deliver ``clk`` to each instance's pin early
@@ -96,7 +93,7 @@ against the mean insertion delay below. The earliest and latest sinks show
 the spread inside the block, and the timing models carry their own minimum
 and maximum clock tree paths.
 
-.. list-table:: Insertion delay from the clock pin, release 1.2 run (ps)
+.. list-table:: Insertion delay from the clock pin, release 1.3 run (ps)
    :header-rows: 1
 
    * - corner
@@ -106,48 +103,48 @@ and maximum clock tree paths.
      - ``pclk`` mean at the registers (sign-off)
      - ``pclk`` earliest and latest sink (own check)
    * - ``SS_EOL``
-     - 248.7
-     - 242.9, 291.1
-     - 213.4, 268.4
-     - 100.9
-     - 108.4, 110.3
+     - 245.1
+     - 236.8, 290.2
+     - 207.7, 267.6
+     - 101.0
+     - 108.3, 110.8
    * - ``TT``
-     - 188.2
-     - 182.7, 223.2
-     - 161.9, 207.1
+     - 185.2
+     - 177.5, 222.3
+     - 156.9, 206.3
      - 71.8
-     - 76.3, 78.2
+     - 76.2, 78.8
    * - ``FF``
-     - 165.7
-     - 160.3, 198.5
-     - 142.9, 185.0
-     - 59.9
-     - 63.0, 65.6
+     - 163.0
+     - 155.4, 197.8
+     - 138.3, 184.4
+     - 60.0
+     - 63.0, 65.8
 
 The mean figures are sign-off's clock arrival over the registers of each
 clock. The earliest and latest sinks come from the project's clock check on
 its own extraction, over all 8,200 ``clk`` sinks and 84 ``pclk`` sinks, and
 are the same in both modes. The clock tree paths are the same in the late
-and the early timing model, and they are 13.5 to 29.5 ps shorter than the
+and the early timing model, and they are 13.4 to 29.1 ps shorter than the
 own check's earliest and latest sinks at every corner. The difference has
 not been traced. The latest ``clk`` sink at
-``SS_EOL`` is 291.1 ps (``u_counters.add_word[96]_reg``), inside the
-specification's 350 ps, and the spread over every sink is 48.3 ps against its
+``SS_EOL`` is 290.2 ps (``u_counters.total_failure[31]_reg``), inside the
+specification's 350 ps, and the spread over every sink is 53.4 ps against its
 80 ps. The registers that face the ports are closer together. At ``SS_EOL``
-sign-off found all 2,797 of them within 15.1 ps of the mean (the furthest at
-233.5 ps, ``u_ingress0.stored[0]_reg``), inside its 56 ps limit. In the same
+sign-off found all 2,797 of them within 15.8 ps of the mean (the furthest at
+229.3 ps, ``u_ingress0.write_select[6]_reg``), inside its 56 ps limit. In the same
 run the clock check was seen to fail on its bad input, which reads the tree
 moved to LVT (999 buffers and gates) with the clock nets' parasitics 1.5
-times over. It found 42 tree pins over 45 ps (worst 74.7 ps) and 406.7 ps
+times over. It found 42 tree pins over 45 ps (worst 69.5 ps) and 403.4 ps
 of insertion.
 
 The tree was built and timed with ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``, which gives a 17.5 ps edge at the pin at ``SS_EOL``
-(sign-off timing report, release 1.2 run). A slower edge at the pin adds to
+(sign-off timing report, release 1.3 run). A slower edge at the pin adds to
 the insertion delay and to the transitions in the tree, whose worst is
-42.5 ps at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the
-spine with 2.59 fF at ``SS_EOL``, 2.79 fF at ``TT`` and 3.09 fF at ``FF``
-(timing models of the release 1.2 run, late and early alike).
+41.8 ps at ``SS_EOL`` against the 45 ps limit (own check). The pin loads the
+spine with 2.59 fF at ``SS_EOL``, 2.78 fF at ``TT`` and 3.08 fF at ``FF``
+(timing models of the release 1.3 run, late and early alike).
 
 Port budgets
 ------------
@@ -205,11 +202,11 @@ of 0 means that a neighbour's output must not change before the clock
 reaches the block's registers, and that the block's outputs may change
 right after it.
 
-In the release 1.2 run the worst input path kept 59.6 ps of setup slack
-(``in1_valid``) and the worst output path 130.1 ps (``in1_ready``) at
-``SS_EOL``. The worst output hold slack was 95.4 ps at ``SS_EOL`` and
-41.1 ps at ``FF``, both at ``prdata[31]``. Every input met hold at every
-corner in both modes, the worst by 7.5 ps at ``FF`` (``scan_in[1]`` into
+In the release 1.3 run the worst input path kept 181.4 ps of setup slack
+(``in1_valid``) and the worst output path 179.1 ps (``in0_ready``) at
+``SS_EOL``. The worst output hold slack was 89.8 ps at ``SS_EOL`` and
+40.0 ps at ``FF``, both at ``prdata[8]``. Every input met hold at every
+corner in both modes, the worst by 6.4 ps at ``FF`` (``scan_in[4]`` into
 the head of its chain), so the ``scan_in`` pins keep the hold budget of 0
 like every other input. All of these come from sign-off.
 
@@ -271,7 +268,9 @@ core finish or abandon their handshake only by seeing each other's signals
 through synchronizers. In the release 1.2 run the sign-off bench saw
 ``in0_ready`` rise 258 ``clk`` cycles after the first ``clk`` edge at which
 ``rst_n`` was high, in every test on the RTL and in the gate-level
-simulation of the final netlist. That is the 256 cycles of the clear pass
+simulation of the final netlist. Release 1.3 has the same synthesized
+netlist, and its run passed the same bench on the RTL and on its final
+netlist; the cycle count itself was not read from that run. That is the 256 cycles of the clear pass
 and the two synchronizer stages. A release close to a ``clk`` edge can add a
 cycle, since the first synchronizer stage may resolve either way.
 
@@ -284,15 +283,16 @@ driver follow each other. Each chain keeps its cells and its first and last
 cell through the reordering. The chains hold all 8,274 flops of the block,
 and no chain crosses clocks. The reordered chain list of the build
 (``4_cts_scan_chains.txt``) gives the order, clock and polarity of every
-cell, and the release 1.2 run's list is the same file as in releases 1.0 and
-1.1. In the release 1.2 run the own scan shift check passed on all eight
+cell. The release 1.3 run's list differs from release 1.2's, since the
+tree's leaf drivers moved, and keeps the same chain lengths. In the release
+1.3 run the own scan shift check passed on all eight
 chains of the final netlist (``7_eco.v``, the netlist of the database that
 the netlist view ``gemlik_ct.v`` is written from), shifting each chain in
 the order of that list from ``scan_in`` to ``scan_out``. For the 888
 flops with asynchronous set and reset the scan input is the multiplexer in
 front of the flop.
 
-.. list-table:: Scan chains, release 1.2 run
+.. list-table:: Scan chains, release 1.3 run
    :header-rows: 1
 
    * - chain
@@ -338,7 +338,7 @@ cell. Every chain has an even number of cells, so a bit leaves a chain with
 the polarity it entered with. Loading every chain takes 1,170 ``clk``
 cycles, and chain 7 takes 84 ``pclk`` cycles. The two clocks may shift
 together or one at a time. The project's shift check passed on every chain
-in the release 1.2 run, on the netlist of ``7_eco`` with the reordered
+in the release 1.3 run, on the netlist of ``7_eco`` with the reordered
 chain list, with each clock alone and with both together.
 
 Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_en`` at
@@ -394,69 +394,69 @@ resistance are in neither analysis.
      - load
      - ``VDD``
      - ``VSS``
-   * - own check, release 1.2 run
+   * - own check, release 1.3 run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - cells at an activity of 0.1 on every input, propagated, and 3 mW
        in every macro
-     - 1.61% (10.20 mV)
-     - 1.59% (10.00 mV)
-   * - own check with the workload, release 1.2 run
+     - 1.70% (10.70 mV)
+     - 1.61% (10.10 mV)
+   * - own check with the workload, release 1.3 run
      - the bump array above
      - ``SS_EOL``, 0.63 V
      - the workload's activity, sign-off's ``SS_EOL`` parasitics and 3 mW
        in every macro
-     - 0.40% (2.51 mV)
-     - 0.38% (2.39 mV)
-   * - sign-off, release 1.2 run
+     - 0.39% (2.47 mV)
+     - 0.37% (2.36 mV)
+   * - sign-off, release 1.3 run
      - every M9 strap, ideal
      - ``TT``, 0.7 V
-     - the workload run, 69.2 mW
-     - 0.25% (1.77 mV)
-     - 0.22% (1.55 mV)
+     - the workload run, 69.0 mW
+     - 0.25% (1.74 mV)
+     - 0.22% (1.53 mV)
 
 The own check is the one that follows the bump plan. With the default
 activity it runs on parasitics estimated from placement. Its script then
-reports 79.30 mW of cells and 30.00 mW of macros, while the solver reports
-83.8 mW in all (release 1.2 run). With the workload the script reports
-18.67 mW of cells and 30.00 mW of macros and the solver 23.3 mW. The two
+reports 78.74 mW of cells and 30.00 mW of macros, while the solver reports
+83.2 mW in all (release 1.3 run). With the workload the script reports
+18.62 mW of cells and 30.00 mW of macros and the solver 23.2 mW. The two
 have not been reconciled yet.
 
-.. list-table:: Block power with the workload's activity, release 1.2 run (mW)
+.. list-table:: Block power with the workload's activity, release 1.3 run (mW)
    :header-rows: 1
 
    * - group
      - ``TT``
      - ``SS_EOL``
    * - clock tree
-     - 5.83
+     - 5.82
      - 5.66
    * - flops
-     - 4.16
-     - 3.57
+     - 4.19
+     - 3.61
    * - other logic
-     - 11.27
-     - 9.63
+     - 11.10
+     - 9.54
    * - ten SRAM macros (estimate)
      - 25.38
      - 25.38
    * - block (estimate)
-     - 46.64
-     - 44.24
+     - 46.48
+     - 44.19
    * - eight instances (estimate)
-     - 373.1
-     - 353.9
+     - 371.9
+     - 353.5
 
 These figures come from the project's power report (``make power``) on
 ``7_eco`` with sign-off's parasitics of each corner. The activity is that
 of the testbench's workload run over its measured window (18,000 records in
 54,000 ``clk`` cycles at 1.12 ns), taken without cell delays, so glitch
-power is left out. Leakage is 1.42 mW of the block's figure at ``TT`` and
-2.36 mW at ``SS_EOL``. The kit ships only a typical view of the SRAM macro,
+power is left out. Leakage is 1.43 mW of the block's figure at ``TT`` and
+2.40 mW at ``SS_EOL`` (1.11 mW of it in the standard cells). The kit ships only a typical view of the SRAM macro,
 and the project's ``SS_EOL`` view keeps its power tables, so the macro row
 is the typical view's figure at both corners and is an estimate, and so are
 the totals. Sign-off's power check, over its whole workload run at ``TT``
-and with 3 mW added to each macro, reported 69.16 mW for the block. Power
+and with 3 mW added to each macro, reported 68.97 mW for the block. Power
 at ``FF`` with the workload's activity is not available.
 
 Floorplan keep-outs
@@ -511,10 +511,10 @@ Hand-off views
 ``make views`` writes the hand-off views into ``build/gemlik_ct/views/``
 from the database that ``FINAL_STAGE`` names, ``7_eco`` by default.
 ``manifest.txt`` beside the views lists each file with its source database,
-the commit that made it and its md5. For the release 1.2 run it names
-``7_eco.odb`` and commit a08e817 for every file:
+the commit that made it and its md5. For the release 1.3 run it names
+``7_eco.odb`` and commit 077831e for every file:
 
-.. list-table:: Hand-off views, release 1.2 run (commit a08e817)
+.. list-table:: Hand-off views, release 1.3 run (commit 077831e)
    :header-rows: 1
 
    * - view
@@ -524,7 +524,7 @@ the commit that made it and its md5. For the release 1.2 run it names
    * - layout
      - ``gemlik_ct.gds``
      - ``7_eco``, as streamed by the ECO round's finishing step
-     - ``6400e54e31d6b83586b547a4b84c416a``
+     - ``63f5d20b15d5bc547f8e1538ae696359``
    * - abstract
      - ``gemlik_ct.lef``
      - ``7_eco``
@@ -532,57 +532,57 @@ the commit that made it and its md5. For the release 1.2 run it names
    * - timing model, ``SS_EOL``, late
      - ``gemlik_ct_SS_EOL.lib``
      - ``7_eco`` with its SPEF
-     - ``db56b29c10e09b446d5c1b2aadd4b9cd``
+     - ``09429893ce6725c5e6201d082143600d``
    * - timing model, ``SS_EOL``, early
      - ``gemlik_ct_SS_EOL_early.lib``
      - ``7_eco`` with its SPEF
-     - ``4b767f2f2f794a0e4784cf6fb9ef1cde``
+     - ``3a0bf7f090c847d9789b5e850e136903``
    * - timing model, ``TT``, late
      - ``gemlik_ct_TT.lib``
      - ``7_eco`` with its SPEF
-     - ``4be05885a269b3cd6da603974119f4c1``
+     - ``443a4044e0c14e8faf1b7ecfa6ae4a86``
    * - timing model, ``TT``, early
      - ``gemlik_ct_TT_early.lib``
      - ``7_eco`` with its SPEF
-     - ``92eed3ac26e8a6a18b56f4831e6fac42``
+     - ``3559f292b0b6f4be323810dc291d7c13``
    * - timing model, ``FF``, late
      - ``gemlik_ct_FF.lib``
      - ``7_eco`` with its SPEF
-     - ``c3fcaa3f3429cf3848cc244d880ab823``
+     - ``2a4de63bc24866f725242c711e31c2ca``
    * - timing model, ``FF``, early
      - ``gemlik_ct_FF_early.lib``
      - ``7_eco`` with its SPEF
-     - ``e424ad495dbadc07e87821f610f30092``
+     - ``531ecf5b0a3958aff0ef1285988e15fd``
    * - netlist without supply pins
      - ``gemlik_ct.v``
      - ``7_eco``
-     - ``b2f2f54061b8d4b4759e9aa16d68e899``
+     - ``157ca1c72d7de9872f22d4cd580af189``
    * - netlist with supply pins
      - ``gemlik_ct_pg.v``
      - ``7_eco``
-     - ``f066acbc3ede6d0805fa145e5dcfd09d``
+     - ``11052ea09f09e9422c440286d41980a7``
    * - parasitics, ``SS_EOL``, ``TT``, ``FF``
      - ``gemlik_ct_SS_EOL.spef``, ``gemlik_ct_TT.spef``,
        ``gemlik_ct_FF.spef``
      - ``7_eco``
-     - ``46d315f299039c34affe64147b50c718`` (all three)
+     - ``f2a01171e98153de8d9e3f317071b181`` (all three)
    * - constraints, ``func``
      - ``gemlik_ct_func.sdc``
      - ``7_eco``
-     - ``1545f5908cd6294b74c0177f21a6837d``
+     - ``254d599a403767f0258f2f365c4333d3``
    * - constraints, ``shift``
      - ``gemlik_ct_shift.sdc``
      - ``7_eco``
-     - ``ad34831f445d57be862a1c462e858e01``
+     - ``e065a9090533e3b3804638b5e583c555``
 
-The abstract and both netlists have the same md5 as in release 1.1, since
-the ECO round changed no cell and no pin moved. The GDS is byte for byte
-the ``7_eco.gds`` that sign-off read. The constraint views give every port
-delay from the register whose clock arrival is nearest the mean
-(``u_ingress0.g_entry[4].data[139]_reg`` on ``clk`` and
-``u_regs.u_bridge.prdata[5]_reg`` on ``pclk`` in this run). Release 1.1
-took another ``clk`` register, so both constraint views differ from release
-1.1's although the budgets are the same. The kit has one set of extraction
+The abstract has the same md5 as in releases 1.0 to 1.2, since no pin
+moved; the netlists differ from release 1.2's with the recovered buffers.
+The GDS is byte for byte the ``7_eco.gds`` that sign-off read. The
+constraint views give every port delay from the register whose clock
+arrival is nearest the mean (``u_regs.g_stat[0].count[30]_reg`` on ``clk``
+and ``u_regs.u_bridge.prdata[6]_reg`` on ``pclk`` in this run). Release 1.2
+took other registers, so both constraint views differ from release 1.2's
+although the budgets are the same. The kit has one set of extraction
 rules, so the three SPEF files carry the same parasitics under each corner's
 name.
 
@@ -608,30 +608,30 @@ is timed into each input, and they cover the functional mode only.
 not a hand-off view, since it carries no derates and times hold at the
 outputs from the late paths.
 
-In the release 1.2 run every view was read back (``make check_views``), and
+In the release 1.3 run every view was read back (``make check_views``), and
 the check passed. The GDS has the LEF's top cell and outline, and both
-netlists link with 56,775 instances. The check then times 14 ports against
+netlists link with 49,804 instances. The check then times 14 ports against
 their own clock with budgets of 0, once through the late and early models
 read as above and once flat on the netlist and SPEF. The inputs get a
 10 ps edge, and the outputs see 10 fF so that the comparison does not fall
 on the tables' 4 fF anchor. No comparison was optimistic by more than the
 check's 5 ps limit:
 
-.. list-table:: Model minus flat slack, worst of the 14 ports, release 1.2 run (ps, positive is optimistic)
+.. list-table:: Model minus flat slack, worst of the 14 ports, release 1.3 run (ps, positive is optimistic)
    :header-rows: 1
 
    * - check
      - ``SS_EOL``
      - ``FF``
    * - setup at the inputs
-     - +3.3 (``in1_valid``)
-     - +2.9 (``alarm_ready``)
+     - +3.3 (``psel``)
+     - +2.8 (``in1_valid``)
    * - hold at the inputs
-     - -2.7 (``paddr[5]``)
-     - -2.2 (``in0_valid``)
+     - -2.3 (``in0_valid``)
+     - -1.6 (``in0_data[40]``)
    * - setup at the outputs
-     - +1.9 (``in1_ready``)
-     - +1.1 (``in1_ready``)
+     - +1.7 (``in1_ready``)
+     - +0.9 (``in1_ready``)
    * - hold at the outputs
      - +0.4 (``alarm_data[7]``)
      - +0.1 (``alarm_data[7]``)
@@ -645,8 +645,8 @@ bad input reads ``write_timing_model``'s own model as both the late and the
 early view, and the check failed on it at 49 items. The flat sessions of
 the read-back were not compared with ``make reports``, which ``make
 signoff`` runs after the read-back, so the check printed "not compared" for
-them. At ``SS_EOL`` in ``func`` they read setup +31.03 ps and hold
-+31.47 ps, the same as sign-off.
+them. At ``SS_EOL`` in ``func`` they read setup +143.03 ps and hold
++28.47 ps, the same as sign-off.
 
 The models leave out the following, and the chip must allow for it:
 
@@ -655,7 +655,7 @@ The models leave out the following, and the chip must allow for it:
   the read-back's 10 ps edge, and a slower edge can be expected to cost
   more.
 - At the outputs the tables leave out the derate on load beyond the 4 fF
-  anchor, which accounts for the 1.9 ps above at 10 fF (run record Hand-off
+  anchor, which accounts for the 1.7 ps above at 10 fF (run record Hand-off
   views and their read-back, Late and early models). A heavier load leaves
   out more.
 - The clock tree path arcs (``min_clock_tree_path`` and
@@ -671,33 +671,21 @@ for example a slow input edge or the ``shift`` mode.
 Open items
 ----------
 
-Nothing is open. Sign-off passed, every own check passed, and
-``signoff/pending`` has no row after the release 1.2 run. The three rows
-that release 1.1 left open, all of them the project's own checks, were
-closed as follows:
+One own check is open; ``signoff/pending`` holds it as ``trunk_layers``.
+The specification routes the clock trunk on M6 and M7 apart from pin
+access, which it now defines as the pin's box grown by 0.091 um. The
+release 1.3 layout has 301.85 um of trunk wire and 1,323 vias below M6
+beyond pin access on 183 of the 187 trunk nets, nearly all of it short
+steps on M2 to M5 beside the trunk buffers' and clock gates' pins (release
+1.2, read by the same rule: 313.76 um and 1,332 vias). For the chip this
+is a routing-rule item inside the block: the trunk's wires below M6 are in
+the extraction, the timing models and every timing figure above. Four
+attempts to close it are in the run record Clock trunk pin access; the best
+routed trial, outside the flow, left 168.66 um.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - what closed it
-     - release 1.2 figure
-   * - clock trunk layers (``trunk_layers``)
-     - the routing stage routes again every trunk net that the detailed
-       router left with wire below M6 beyond pin access (run record Closure
-       of the first full pass's misses, Third round)
-     - 0.00 um of wire and 0 vias below M6 beyond pin access on the 187
-       trunk nets (own check)
-   * - ECO round (``eco_round``)
-     - the round repairs only what is within a small margin of sign-off's
-       limits on the finished layout's extraction, and ``make signoff`` runs
-       it (run record ECO round, Taking only what is left)
-     - nothing to repair, and sign-off passed on ``7_eco``
-   * - timing models against flat timing (``views_model``)
-     - a late and an early model for each corner with the constraints'
-       derates (run record Hand-off views and their read-back, Late and
-       early models)
-     - at most 3.3 ps optimistic, 0 of 56 comparisons over 5 ps (own check)
+The three rows that release 1.1 left open (trunk layers under the earlier
+2 um rule, the ECO round and the timing models against flat timing) were
+closed in release 1.2 and stay closed.
 
 Not yet available
 -----------------
