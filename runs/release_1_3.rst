@@ -9,7 +9,8 @@ ran from 13:34 to 16:21 (2 h 47 min). ``signoff run signoff/gemlik_ct.toml
 -D stage=7_eco --release -j 6 --out build/signoff_release`` then ran on the
 same build. Figures are at ``SS_EOL`` unless marked. Commits after 077831e
 change the run records (with trial scripts in ``runs/trials/``, outside the
-flow), the pending list, the README and the layout pictures' script
+flow), the pending list, the README, the integration notes and the layout
+pictures' script
 (``flow/picture_shapes.py``, which ``make signoff`` does not run), not the
 flow that made the layout.
 

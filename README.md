@@ -32,7 +32,8 @@ apart from the trunk report, which fails (below), and every own check's bad
 input failed its check as it must, so the run ended with status 1. Every
 figure below comes from that run unless marked; the commits after 077831e
 change the run records (with trial scripts in `runs/trials/`, outside the
-flow), the pending list, the README and the pictures' script only.
+flow), the pending list, the README, the integration notes and the
+pictures' script only.
 
 Release 1.3 recovers area: the placement, tree, routing and ECO changes of
 `runs/recovery.rst` take the block from 56,765 to 49,794 standard cells with
