@@ -58,7 +58,8 @@ The layout is the candidate's
 The release run rebuilt the candidate of ``recovery.rst`` exactly up to
 finishing: ``1_synth.v`` and ``6_final.def`` have the same md5 sums as the
 candidate's working build at dc3ddb9, whose scripts differed from 077831e
-only in the ECO round's hold margin. The ECO round, now at 6 ps, found on
+only in the ECO round (hold repaired to 6 ps instead of 1 ps, with the delay
+cells). The ECO round, now at 6 ps, found on
 the finished layout what the candidate's second round found, and one net
 near its transition limit in the flow's extraction:
 
