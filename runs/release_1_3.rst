@@ -234,3 +234,11 @@ DRC ran on its default draw of 87 of the die's 432 windows. The layout
 pictures were drawn after the run with ``flow/picture_shapes.py`` as
 corrected in a31a1aa, since the script at 077831e still asked the trunk
 report for its old fixed pin-access zone and stopped.
+
+Weaknesses kept on the list: hold at ``FF`` rests on the ECO round, which
+found 4.43 ps before its repair in this run; the placement stage calls
+``rsz::fully_rebuffer``, an internal command without a Tcl wrapper
+(``flow/place.tcl``), which a new OpenROAD may change without notice; and
+some message numbers serve two scripts (``FLW-0111`` is the ECO round's
+transition repair and the views' timing model line), so a log line must be
+read with its script's name.
