@@ -99,7 +99,9 @@ clean:
 # Full sign-off: the rebuilt layout, the hand-off views, the signoff
 # command, the project's own checks and their bad inputs. The own checks run
 # beside the signoff command, and the timing reports and power after it,
-# since they read its parasitics. Every part runs even when another fails. SIGNOFF_ARGS=--record writes the figures
+# since they read its parasitics. The view read-back's comparison runs again
+# once the timing reports exist, which its flat timing is compared with, and
+# the layout pictures come last. Every part runs even when another fails. SIGNOFF_ARGS=--record writes the figures
 # to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -117,6 +119,8 @@ signoff: $(if $(filter 7_eco,$(FINAL_STAGE)),eco,finish) views
 	wait $$command; cat build/signoff/$(DESIGN).log; \
 	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
+	$(MAKE) --no-print-directory check_views_compare || status=1; \
 	$(MAKE) --no-print-directory -k power || status=1; \
+	$(MAKE) --no-print-directory pictures || status=1; \
 	echo "signoff: command and own checks done, status $$status"; \
 	exit $$status

@@ -10,10 +10,10 @@ BACKEND_LIBS = $(DERIVED_LIBS)
 BACKEND_COMMON = flow/common.tcl $(SDC_FILES) $(BACKEND_LIBS)
 BACKEND_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/scan_chains.txt flow/cts.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/scan_chains.txt flow/cts.tcl flow/trunk_procs.tcl flow/scan_reorder.tcl $(BACKEND_COMMON)
 CTS_OUTPUTS = $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.rpt $(BUILD_DIR)/4_cts_scan_chains.txt
 
-ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/rc_calibration.tcl $(BACKEND_COMMON)
+ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/trunk_procs.tcl flow/trunk_wiring.tcl flow/rc_calibration.tcl $(BACKEND_COMMON)
 ROUTE_OUTPUTS = $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route_drc.rpt
 
 FINISH_INPUTS = $(BUILD_DIR)/5_route.odb flow/finish.tcl flow/slew_vt.tcl $(BACKEND_COMMON)
@@ -25,7 +25,7 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 # sign-off parasitics (SS_EOL.spef, FF.spef) to repair against. Without it
 # the round reads the finishing stage's own extraction.
 ECO_SPEF ?=
-ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/slew_vt.tcl flow/finish.tcl $(BACKEND_COMMON) \
+ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/trunk_procs.tcl flow/slew_vt.tcl flow/finish.tcl $(BACKEND_COMMON) \
     $(if $(ECO_SPEF),$(ECO_SPEF)/SS_EOL.spef $(ECO_SPEF)/FF.spef)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco_route.odb $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
 
@@ -156,6 +156,15 @@ VIEWS_RUN = GCT_VIEWS_DIR=$(CHECK_VIEWS_FROM) GCT_CHECK_DIR=$(VIEWS_CHECK_DIR)
 .PHONY: check_views_gds $(VIEWS_MODEL_CHECKS) $(VIEWS_FLAT_CHECKS)
 
 check_views: check_views_gds $(VIEWS_MODEL_CHECKS) $(VIEWS_FLAT_CHECKS)
+	$(PYTHON) tests/check_views.py $(CHECK_VIEWS_FROM) $(VIEWS_CHECK_DIR) $(BUILD_DIR)/reports \
+		| tee $(VIEWS_CHECK_DIR)/summary.txt
+
+# The comparison alone, on the sessions that check_views ran. make signoff
+# runs it again once make reports has written the timing that the views'
+# flat read-back is compared with.
+.PHONY: check_views_compare
+check_views_compare:
+	@test -f $(VIEWS_CHECK_DIR)/summary.txt || { echo "check_views_compare: FAIL run check_views first" >&2; exit 1; }
 	$(PYTHON) tests/check_views.py $(CHECK_VIEWS_FROM) $(VIEWS_CHECK_DIR) $(BUILD_DIR)/reports \
 		| tee $(VIEWS_CHECK_DIR)/summary.txt
 

@@ -539,6 +539,150 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Trunk pins clear for their access stacks
+# The routing stage wires each trunk pin by a stack of vias up to M6 within
+# pin access (flow/trunk_wiring.tcl). A stack needs, within 0.091 um of the
+# pin, an access place (flow/trunk_procs.tcl): an M5 track clear of the
+# supply straps, which cover 60% of M5 over the rows, and of the other
+# stacks, from the pin up to an M6 track, and there an M6 piece clear of the
+# supply pads on M6 (the rail stacks where the M5 straps meet the M8 straps)
+# and of the other stacks' landings. A tree cell with a pin that has no such
+# place moves along its row by the fewest sites that give every one of its
+# trunk pins one, and the other cells are legalized around it. The first
+# attempt moved only the buffer inputs that lay under an M5 strap (81 on the
+# release 1.2 placement, runs/trunk_access.rst); on the release 1.3 tree
+# stage's database this step moves 112 cells.
+source $flow_dir/trunk_procs.tcl
+set ::access_rules [access_rules]
+utl::info FLW 167 "[load_supply_shapes] supply shapes on M5 and M6"
+
+proc trunk_pins_of {inst} {
+  set pins {}
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    if {[[[$inst findITerm CLK] getNet] getSigType] eq "CLOCK" && [regexp {^clk_} [[[$inst findITerm CLK] getNet] getName]]} {
+      lappend pins [$inst findITerm CLK]
+    }
+    return $pins
+  }
+  lappend pins [$inst findITerm A]
+  if {[regexp {^clk_(trunk|tap|delay)_} [$inst getName]]} {
+    lappend pins [$inst findITerm Y]
+  }
+  return $pins
+}
+
+# A cell inside the rows of its own height
+proc check_in_row {inst} {
+  set box [$inst getBBox]
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The pins of a cell that have no access place, trying their ports in the
+# store named and keeping them there when every pin has one.
+proc blocked_pins {inst store} {
+  set margin [pin_access_margin]
+  set rules $::access_rules
+  set blocked {}
+  set ports {}
+  foreach iterm [trunk_pins_of $inst] {
+    set place [find_access_place [$iterm getBBox] [dict get $rules reach_x] [dict get $rules reach_y] $store]
+    if {$place eq ""} {
+      lappend blocked [[$iterm getMTerm] getName]
+    } else {
+      lappend ports $place
+    }
+  }
+  if {[llength $blocked] == 0} {
+    foreach place $ports {
+      take_access_place $place $store
+    }
+  }
+  return $blocked
+}
+
+proc clear_trunk_pins {} {
+  set block [ord::get_db_block]
+  set ::tree_ports [dict create]
+  set ::tree_ports_columns [dict create]
+  set fixed [dict create]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    if {[llength [trunk_pins_of $inst]] > 0 && [is_fixed_tree_cell $inst]} {
+      lappend cells $inst
+    }
+  }
+  set moved 0
+  set stuck {}
+  foreach inst $cells {
+    if {[llength [blocked_pins $inst ::tree_ports]] == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [$box getDX]
+    lassign [$inst getLocation] x y
+    set site [[[$inst getMaster] getSite] getWidth]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    set done 0
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set left [expr {$x + $step * $site}]
+      set clash 0
+      foreach entry [dict get $fixed [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$other ne $inst && $x0 < $left + $width && $x1 > $left} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} {
+        continue
+      }
+      $inst setLocation $left $y
+      if {[check_in_row $inst] && [llength [blocked_pins $inst ::tree_ports]] == 0} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      incr moved
+      # Its row entry follows it
+      set entries {}
+      foreach entry [dict get $fixed [$box yMin]] {
+        if {[lindex $entry 2] eq $inst} {
+          set new_box [$inst getBBox]
+          set entry [list [$new_box xMin] [$new_box xMax] $inst]
+        }
+        lappend entries $entry
+      }
+      dict set fixed [$box yMin] $entries
+    } else {
+      $inst setLocation $x $y
+      lappend stuck "[$inst getName] ([join [blocked_pins $inst ::tree_ports] {, }])"
+    }
+    $inst setPlacementStatus $status
+  }
+  utl::info FLW 168 "[llength $cells] tree cells with trunk pins: $moved moved along their rows to give each trunk pin an access place"
+  foreach cell $stuck {
+    utl::warn FLW 169 "tree cell without an access place for its trunk pin within 12 sites: $cell"
+  }
+  return $moved
+}
+
+if {[clear_trunk_pins] > 0} {
+  detailed_placement
+}
+
 # pclk tree
 # pclk has no trunk and gets a plain tree from its port. Its gates keep
 # the ICGx4 of the earlier passes.
@@ -836,6 +980,11 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_flow_hold -hold_margin $hold_margin -max_buffer_percent 30
 legalize
+# Legalizing around the repair's buffers can move a tree cell: each trunk
+# pin is given its access place again.
+if {[clear_trunk_pins] > 0} {
+  detailed_placement
+}
 check_placement -verbose
 update_routes
 # Tree after repair

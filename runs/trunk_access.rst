@@ -335,3 +335,135 @@ about 20 minutes of routing for 44% less trunk wire below M6, and release
 net's low layers inside pin access: the closing step would be to draw the
 via stacks from each trunk pin to M6 as the net's own fixed wiring before
 the router runs, or to route the trunk on M6 and M7 outside the router.
+
+Fifth attempt: the trunk wired first and held
+---------------------------------------------
+
+Cause
+~~~~~
+
+Each earlier attempt left the choice of layer near a pin to the detailed
+router, which takes a step on M2 to M5 wherever that costs less than the
+climb to M6, whatever the guides say. What the fourth attempt left was
+short M5 steps from the stack over a pin to a free M6 track, M3 runs
+between neighbouring clock gate inputs, and pins with no free M5 track
+clear of the supply straps. Here the router no longer chooses: every trunk
+pin gets an access place chosen by script, the router draws each stack
+alone inside its pin's cell to that place, the trunk is routed on M6 and
+M7 only between the places, and the whole wiring is held while every other
+net is routed.
+
+Fix
+~~~
+
+* Access places (``flow/trunk_procs.tcl``, ``find_access_place``): for each
+  trunk pin, an M5 track within 0.043 um of the pin (pin access less one
+  M5 pitch, since the router may still land a via one track over), clear
+  of the supply straps by the widest M5 via landing plus the wide-metal
+  spacing of 0.072 um and clear of the other stacks' M5 columns, from the
+  pin up to an M6 track within one M6 pitch of the pin, where a piece of
+  M6 of the layer's minimum area (0.070 um) stands 0.08 um clear of the
+  supply pads on M6 (the rail stacks from M5 to M8) and of the other
+  places.
+* Tree stage (``flow/cts.tcl``): a tree cell with a trunk pin that has no
+  access place moves along its row by the fewest sites (up to 12) that give
+  every one of its trunk pins one, and the other cells are legalized
+  around it; the step runs again after the timing repair's legalization.
+  It covers every trunk pin (buffer inputs, the outputs of the trunk, rib
+  and tap buffers, and the clock gates' inputs) and the M6 pads of the
+  rail stacks as well as the M5 straps. Applied to the release 1.3 tree
+  stage's database by a scratch script, it moved 130 cells, the legalizer
+  displaced 210 cells by at most 1.78 um, and a second pass moved none. The
+  M3 pads of the rail stacks lie under the M5 straps at the row edges; the
+  router keeps the stacks' M3 pieces clear of them inside the pin's cell,
+  and no stack came out beyond pin access because of them.
+* Stacks session (``flow/trunk_wiring.tcl``, step ``stacks``): a scratch
+  session on the routing stage's database with every other signal net
+  removed gives each trunk pin a net of its own to a port on M5 at its
+  access place (the M5 landing of a VIA56) and routes M2 to M5 only. A
+  stack that still ends beyond pin access gets its pin's next place and is
+  routed again, up to three rounds.
+* Trunk session (step ``trunk``): each trunk net gets a port on the M6 piece
+  of each of its pins' places in place of its pins and is routed on M6 and
+  M7 only.
+* Routing stage (``flow/route.tcl``): the two sessions' DEF are read back,
+  each trunk net's wire is written from its stacks, a VIA56 and the M6
+  piece at each place, and its M6 and M7 route, and the trunk is held while
+  every other net is routed: its shapes, the router's patches included,
+  stand as special wires of a special net of their own, its pins are taken
+  off it and its wire is detached; afterwards the pins go back and the wire
+  is attached again. The trunk nets keep their rule. The stage writes
+  ``5_route_trunk.rpt``, each trunk net's wire by layer and its vias before
+  and after the route of the other nets, and stops if they differ.
+* ECO round (``flow/eco.tcl``): the same hold around its detailed route,
+  for every trunk net whose wire the round keeps.
+
+Trials
+~~~~~~
+
+All on release 1.3 databases, in scratch folders of the build area, with
+the scripts as committed unless said.
+
+Access places on the tree stage's ``4_cts.odb``, by the rule in use at the
+time (the stacks session's own count, then a scratch check of every stack
+against the pin-access zone as the trunk report judges it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stacks session
+     - places
+     - stacks beyond pin access
+   * - port on M6 over the pin, no supply check
+     - 57 pins without a place
+     - not routed
+   * - port 0.08 um clear of the M6 pads, 0.096 um long, 122 cells moved
+     - all 1,183
+     - 94 (0 violations)
+   * - M5 column clear of the straps and other stacks, reach 0.067 um
+     - all 1,183
+     - 36
+   * - reach 0.043 um, 130 cells moved
+     - all 1,183
+     - 9; for 7 of them no other place
+   * - stack ends on M5 at the place (port on M5, M2 to M5 only)
+     - all 1,183
+     - 1
+   * - as committed: the same and a second round for that one
+     - all 1,183
+     - 0
+
+In the 94, 36 and 9 the router landed the stack's last vias one or more M5
+tracks off its port, next to a strap or an M6 pad, and joined the port on
+M6; with the port on M5 it has no M6 to do that on.
+
+A trunk session with the ports on M5 and only M6 and M7 to route on
+stopped with ``DRT-0255`` (maze route cannot find a path); with M5 among
+its layers it ran 2,932 um of the trunk on M5. The committed session has
+its ports on the M6 pieces and routes M6 and M7 only: on the first rule's
+stacks it left 0 violations with 2,390 um on M6 and 2,919 um on M7.
+
+The hold was tried on the candidate's routed ``5_route.odb`` with the wires
+of 341 signal nets cleared (four threads). With the trunk nets made special
+and their pins left on them, the router cleared every violation and then
+stopped with signal 11 in ``drt::io::Writer::updateDbAccessPoints``
+(``odb::dbITerm::setAccessPoint``), with the pins marked special or not.
+With the pins taken off and the shapes on a special net of their own, it
+ended with 0 violations and all 187 trunk nets unchanged.
+
+One routed layout (b3): the trunk wiring of the 36-stack trial installed
+on the routing stage's database before its detailed route (the release
+tree stage's database with the first rule's 122 cells moved), the hold, and
+the detailed route at eight threads: 0 violations after eight passes
+(17,881, 2,769, 2,241, 91, 8, 3, 3, 0; 18 min 20 s), all 187 trunk nets
+unchanged (``5_route_trunk.rpt``), no router warning. The trunk report on
+it::
+
+   Total below M6 beyond pin access: 2.26 um of wire and 78 vias, on 30 of 187 trunk nets
+   trunk_report: FAIL 2.26 um and 78 vias below M6 beyond pin access on 30 of 187 nets
+
+Its clock (``tests/clock_checks.tcl`` on its own OpenRCX extraction,
+``func``) read insertion 285.9 ps, skew 44.4 ps and worst tree transition
+40.0 ps at ``SS_EOL``, and 193.9 ps, 34.2 ps and 37.5 ps at ``FF``,
+against 290.2, 53.4, 41.8 and 197.8, 42.4, 39.3 ps on the release 1.3
+routing at the same stage.

@@ -35,6 +35,16 @@ change the run records (with trial scripts in `runs/trials/`, outside the
 flow), the pending list, the README, the integration notes and the
 pictures' script only.
 
+Commits after release 1.3 change the flow for release 1.4: the tree stage
+gives every clock trunk pin an access place, the routing stage wires the
+trunk first (an access stack from each pin to M6, then the trunk on M6 and
+M7 only) and holds it while every other net is routed, and the ECO round
+holds it too (`runs/trunk_access.rst`, Fifth attempt). On one routed trial
+layout this left 2.26 um and 78 vias below M6 beyond pin access on 30 of
+the 187 trunk nets; the committed access places left no stack beyond pin
+access in the trial of the stacks alone. Release 1.4 is not made yet, and
+the figures in this section are release 1.3's.
+
 Release 1.3 recovers area: the placement, tree, routing and ECO changes of
 `runs/recovery.rst` take the block from 56,765 to 49,794 standard cells with
 more setup and hold margin than release 1.2 had. Its trunk row is not met:
