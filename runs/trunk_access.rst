@@ -467,3 +467,17 @@ Its clock (``tests/clock_checks.tcl`` on its own OpenRCX extraction,
 40.0 ps at ``SS_EOL``, and 193.9 ps, 34.2 ps and 37.5 ps at ``FF``,
 against 290.2, 53.4, 41.8 and 197.8, 42.4, 39.3 ps on the release 1.3
 routing at the same stage.
+
+The committed sessions (a8, six threads) on the tree stage's database with
+the committed step's 130 cells moved: the stacks session placed all 1,183
+ports within pin access, routed them with 0 violations, found one stack
+beyond pin access, gave it another place and routed it again (0 violations,
+9 minutes in all); the trunk session ended with 0 violations (116, 8, 3, 0;
+8 minutes) and 2,365 um on M6 and 2,891 um on M7. Installed on that
+database as the routing stage does, the wiring passed the trunk report
+before any other net was routed::
+
+   Total below M6 beyond pin access: 0.00 um of wire and 0 vias, on 0 of 187 trunk nets
+   trunk_report: PASS
+
+The release 1.4 run is the first routed layout of the committed flow.
