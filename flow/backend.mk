@@ -36,7 +36,8 @@ VIEWS_FROM ?= $(FINAL_STAGE)
 VIEWS_DEPS ?= $(if $(filter 7_eco,$(VIEWS_FROM)),eco,finish)
 VIEWS_INPUTS = $(BUILD_DIR)/$(VIEWS_FROM).odb $(BUILD_DIR)/$(VIEWS_FROM).gds flow/views.tcl flow/views_model.tcl $(BACKEND_COMMON)
 VIEWS_OUTPUTS = $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _pg.v _SS_EOL.lib _TT.lib _FF.lib _SS_EOL_early.lib _TT_early.lib _FF_early.lib \
-    _SS_EOL.spef _TT.spef _FF.spef _func.sdc _shift.sdc) $(BUILD_DIR)/views/manifest.txt
+    _SS_EOL.spef _TT.spef _FF.spef _func.sdc _shift.sdc _func_TT.sdc _shift_TT.sdc _func_FF.sdc _shift_FF.sdc) \
+    $(BUILD_DIR)/views/manifest.txt
 
 .PHONY: cts route finish eco views reports trunk_report pictures check_views
 
@@ -181,7 +182,7 @@ $(VIEWS_MODEL_CHECKS): check_views_model_%:
 # OpenSTA sessions: label, corner, SDC
 check_views_flat_func_SS_EOL: VIEWS_FLAT = func_SS_EOL SS_EOL $(CHECK_VIEWS_FROM)/gemlik_ct_func.sdc
 check_views_flat_shift_SS_EOL: VIEWS_FLAT = shift_SS_EOL SS_EOL $(CHECK_VIEWS_FROM)/gemlik_ct_shift.sdc
-check_views_flat_func_FF: VIEWS_FLAT = func_FF FF $(CHECK_VIEWS_FROM)/gemlik_ct_func.sdc
+check_views_flat_func_FF: VIEWS_FLAT = func_FF FF $(CHECK_VIEWS_FROM)/gemlik_ct_func_FF.sdc
 check_views_flat_ports_SS_EOL: VIEWS_FLAT = ports_SS_EOL SS_EOL tests/cases/views_ports.sdc
 check_views_flat_ports_FF: VIEWS_FLAT = ports_FF FF tests/cases/views_ports.sdc
 check_views_flat_pg: VIEWS_FLAT = pg FF none

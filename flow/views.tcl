@@ -55,19 +55,23 @@ if {[info exists ::env(GCT_VIEW_CORNER)]} {
       set_logic_dc [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
     }
     read_sdc $root_dir/constraints/gemlik_ct_$mode.sdc
-    write_sdc -no_timestamp $views_dir/${design}_$mode.sdc.body
-    set output [open $views_dir/${design}_$mode.sdc w]
+    set name ${design}_$mode
+    if {$corner ne "SS_EOL"} {
+      append name _$corner
+    }
+    write_sdc -no_timestamp $views_dir/$name.sdc.body
+    set output [open $views_dir/$name.sdc w]
     puts $output "# $design, mode $mode, written by flow/views.tcl from constraints/gemlik_ct_$mode.sdc on $source_name at $corner"
     puts $output "# Port budgets count from the reference register named in each set_input_delay and set_output_delay."
     if {$mode eq "shift"} {
       puts $output "# set_logic_dc on the ICG SE pins lets OpenSTA pass the clock through the gates with scan_en at 1."
     }
-    set input [open $views_dir/${design}_$mode.sdc.body]
+    set input [open $views_dir/$name.sdc.body]
     puts -nonewline $output [read $input]
     close $input
     close $output
-    file delete $views_dir/${design}_$mode.sdc.body
-    utl::info FLW 113 "constraints for $mode in views/${design}_$mode.sdc"
+    file delete $views_dir/$name.sdc.body
+    utl::info FLW 113 "constraints for $mode at $corner in views/$name.sdc"
   }
   exit
 }
@@ -137,11 +141,18 @@ foreach corner {SS_EOL TT FF} {
   }
 }
 
-# Constraints of each mode, at the slow corner where the block is closed
+# Constraints of each mode, one session a corner
+# A port budget counts from the register nearest the mean clock arrival,
+# which is a different register at each corner. Read at FF with the
+# reference registers of SS_EOL, the release 1.3 views gave input paths up
+# to 2.76 ps more hold slack than sign-off's constraints give.
 foreach mode {func shift} {
-  sub_session GCT_VIEW_KIND=sdc GCT_VIEW_CORNER=SS_EOL GCT_VIEW_MODE=$mode
-  if {![file exists $views_dir/${design}_$mode.sdc]} {
-    utl::error FLW 115 "no constraints were written for $mode"
+  foreach corner {SS_EOL TT FF} {
+    sub_session GCT_VIEW_KIND=sdc GCT_VIEW_CORNER=$corner GCT_VIEW_MODE=$mode
+    set name ${design}_$mode[expr {$corner eq "SS_EOL" ? "" : "_$corner"}]
+    if {![file exists $views_dir/$name.sdc]} {
+      utl::error FLW 115 "no constraints were written for $mode at $corner"
+    }
   }
 }
 
@@ -155,7 +166,8 @@ puts $manifest "# $design hand-off views from build/$design/$source_name.odb at 
 puts $manifest [format "%-26s %-16s %-34s %s" file source md5 bytes]
 foreach name [list $design.gds $design.lef ${design}_SS_EOL.lib ${design}_SS_EOL_early.lib ${design}_TT.lib ${design}_TT_early.lib \
     ${design}_FF.lib ${design}_FF_early.lib $design.v ${design}_pg.v \
-    ${design}_SS_EOL.spef ${design}_TT.spef ${design}_FF.spef ${design}_func.sdc ${design}_shift.sdc] {
+    ${design}_SS_EOL.spef ${design}_TT.spef ${design}_FF.spef ${design}_func.sdc ${design}_shift.sdc \
+    ${design}_func_TT.sdc ${design}_shift_TT.sdc ${design}_func_FF.sdc ${design}_shift_FF.sdc] {
   set digest [lindex [exec md5sum $views_dir/$name] 0]
   puts $manifest [format "%-26s %-16s %-34s %d" $name $source_name.odb $digest [file size $views_dir/$name]]
 }

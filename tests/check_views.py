@@ -131,9 +131,9 @@ def main():
                      f"{flat.get(('pg', 'supply_nets'))} supply nets in gemlik_ct_pg.v")
 
     # Flat read-back against the project's own timing reports
-    # The mode SDCs name the reference registers of the slow corner, so at FF
-    # the read-back may differ from make reports, but it must not be more
-    # optimistic.
+    # Each corner's session reads the mode SDC written at that corner, whose
+    # port budgets count from the same reference registers as make reports
+    # there, so the two must agree both ways.
     for label in FLAT_SESSIONS:
         report = f"{reports_dir}/{label}/summary.txt"
         if not os.path.isfile(report):
@@ -150,7 +150,7 @@ def main():
                 continue
             difference = float(value) - float(match.group(1))
             line = f"{label}: {side} {float(value):.2f} ps in OpenSTA from the views, {float(match.group(1)):.2f} ps in make reports"
-            if difference > REPORT_MATCH_PS or (label.endswith("SS_EOL") and abs(difference) > REPORT_MATCH_PS):
+            if abs(difference) > REPORT_MATCH_PS:
                 summary.fail(line)
             else:
                 summary.note(line)
