@@ -41,7 +41,8 @@ if {[info exists ::env(GCT_ECO_CLEAR)]} {
   # routed again like any other net.
   source $flow_dir/trunk_procs.tcl
   set trunk_held {}
-  foreach net [find_trunk_nets] {
+  set trunk_nets [find_trunk_nets]
+  foreach net $trunk_nets {
     if {[$net getWire] ne "NULL"} {
       lappend trunk_held $net
     }
@@ -56,7 +57,7 @@ if {[info exists ::env(GCT_ECO_CLEAR)]} {
     }
   }
   set held [hold_nets $trunk_held $routes]
-  utl::info FLW 165 "[llength $trunk_held] trunk nets held, [expr {[llength [find_trunk_nets]] - [llength $trunk_held]}] routed again"
+  utl::info FLW 165 "[llength $trunk_held] trunk nets held, [expr {[llength $trunk_nets] - [llength $trunk_held]}] routed again"
   detailed_route -output_drc $build_dir/7_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   set changed [release_nets $held]
   if {[llength $changed] > 0} {
@@ -270,7 +271,13 @@ proc repair_slew {names} {
       lappend marked $net
     }
   }
+  # The scan controls' case analysis makes their nets constant, and the
+  # resizer then leaves them alone although their transition still counts:
+  # the release 1.4 run kept six clock gate SE pins at 76.0 to 76.6 ps. The
+  # case analysis is lifted for the repair.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $slew_margin -cap_margin 0
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   foreach net $marked {
     $net setDoNotTouch 0
   }
