@@ -80,7 +80,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Stack nets with a wire piece or a via below M6 beyond pin access of their
 # pin, judged as the trunk report does: vias at their middles, wire pieces
-# at both ends of their centre lines.
+# at both ends of their centre lines
 proc stacks_beyond {nets} {
   set margin [pin_access_margin]
   set found {}
@@ -136,6 +136,36 @@ proc stacks_beyond {nets} {
     }
   }
   return $found
+}
+
+# True where a stack net's wire reaches its port
+proc stack_reaches_port {net} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set port [lindex [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBoxes] 0]
+  set reached 0
+  $paths begin [$net getWire]
+  while {!$reached && [$paths getNextPath $path]} {
+    while {!$reached && [$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer eq [$port getTechLayer]
+          && [$shape xMin] <= [$port xMax] && [$shape xMax] >= [$port xMin]
+          && [$shape yMin] <= [$port yMax] && [$shape yMax] >= [$port yMin]} {
+        set reached 1
+      }
+    }
+  }
+  return $reached
 }
 
 # The landing of an access place: the M5 landing of a VIA56 at the place's
@@ -227,53 +257,25 @@ if {$step eq "stacks"} {
   utl::info FLW 154 "stacks routed: $violations violations"
 
   # Stacks beyond pin access
-  # The router may still end a stack beyond pin access (1 of 1,183 in a
-  # trial, which stepped on M4 to a track beyond the pin). Such a stack gets
-  # the next access place of its pin, away from the one it had, loses its
-  # wire and is routed again, up to three rounds.
-  set places [dict create]
+  # The router may still end a stack beyond pin access (1 of 1,183 in the
+  # release 1.4 run, which climbed on M3 above the pin to a free M4 track).
+  # Such a stack is listed and kept. Giving it another place in the same
+  # session left it open (the router routed it again to its port's old
+  # access point), and a new port stopped the router (DRT-0104).
   foreach stack $stack_nets {
-    set bpin [lindex [[lindex [$stack getBTerms] 0] getBPins] 0]
-    set box [lindex [$bpin getBoxes] 0]
-    dict set places [$stack getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  for {set round 1} {$round <= 3} {incr round} {
-    set beyond [stacks_beyond $stack_nets]
-    utl::info FLW 170 "round $round: [llength $beyond] stacks with wire or vias below M6 beyond pin access"
-    if {[llength $beyond] == 0} {
-      break
-    }
-    set moved 0
-    foreach stack $beyond {
+    if {[$stack getWire] eq "NULL" || ![stack_reaches_port $stack]} {
       set iterm [lindex [$stack getITerms] 0]
-      set place [find_access_place [$iterm getBBox] [dict get $::access_rules reach_x] \
-        [dict get $::access_rules reach_y] ::stack_ports]
-      if {$place eq ""} {
-        utl::warn FLW 171 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no other access place"
-        continue
-      }
-      take_access_place $place ::stack_ports
-      set bpin [lindex [[lindex [$stack getBTerms] 0] getBPins] 0]
-      odb::dbBPin_destroy $bpin
-      set bterm [lindex [$stack getBTerms] 0]
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $m5 {*}[landing_of $place]
-      $bpin setPlacementStatus FIRM
-      odb::dbWire_destroy [$stack getWire]
-      incr moved
+      utl::error FLW 171 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: its stack does not reach its port"
     }
-    if {$moved == 0} {
-      break
-    }
-    global_route -congestion_iterations 50
-    detailed_route -output_drc $work_dir/stacks_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    utl::info FLW 172 "round $round: $moved stacks moved and routed again, $violations violations"
   }
   set beyond [stacks_beyond $stack_nets]
   foreach stack $beyond {
     set iterm [lindex [$stack getITerms] 0]
-    lappend unplaced "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::warn FLW 170 "$name: its stack runs below M6 beyond pin access"
+    if {$name ni $unplaced} {
+      lappend unplaced $name
+    }
   }
   write_db $work_dir/stacks.odb
   write_def $work_dir/stacks.def
