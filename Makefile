@@ -101,7 +101,9 @@ clean:
 # beside the signoff command, and the timing reports and power after it,
 # since they read its parasitics. The view read-back's comparison runs again
 # once the timing reports exist, which its flat timing is compared with, and
-# the layout pictures come last. Every part runs even when another fails. SIGNOFF_ARGS=--record writes the figures
+# the layout pictures come last. Every part runs even when another fails; the
+# recipe's shell stops at a failing command, so the signoff command's status
+# is written by both branches of its list. SIGNOFF_ARGS=--record writes the figures
 # to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -109,14 +111,15 @@ signoff: $(if $(filter 7_eco,$(FINAL_STAGE)),eco,finish) views
 	@mkdir -p build/signoff
 	@status=0; \
 	( $(SIGNOFF) run signoff/$(DESIGN).toml -D stage=$(FINAL_STAGE) -j $(THREADS) --out build/signoff/$(DESIGN) \
-		$(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1; echo $$? > build/signoff/$(DESIGN).status ) & \
+		$(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1 && echo 0 > build/signoff/$(DESIGN).status \
+		|| echo $$? > build/signoff/$(DESIGN).status ) & \
 	command=$$!; \
 	$(MAKE) --no-print-directory -k own_checks || status=1; \
 	$(MAKE) --no-print-directory -k check_cases || status=1; \
 	$(MAKE) --no-print-directory -k check_views || status=1; \
 	$(MAKE) --no-print-directory -k case_views || status=1; \
 	$(MAKE) --no-print-directory buffer_report || status=1; \
-	wait $$command; cat build/signoff/$(DESIGN).log; \
+	wait $$command || true; cat build/signoff/$(DESIGN).log; \
 	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
 	$(MAKE) --no-print-directory check_views_compare || status=1; \
