@@ -25,8 +25,6 @@ FINISH_OUTPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/
 # sign-off parasitics (SS_EOL.spef, FF.spef) to repair against. Without it
 # the round reads the finishing stage's own extraction.
 ECO_SPEF ?=
-# ECO_REROUTE names nets that the round clears and routes afresh.
-ECO_REROUTE ?=
 ECO_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/trunk_procs.tcl flow/slew_vt.tcl flow/finish.tcl $(BACKEND_COMMON) \
     $(if $(ECO_SPEF),$(ECO_SPEF)/SS_EOL.spef $(ECO_SPEF)/FF.spef)
 ECO_OUTPUTS = $(BUILD_DIR)/7_eco_route.odb $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_eco.rpt
@@ -56,10 +54,9 @@ finish: route
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/finish.log)
 
 eco: finish
-	$(call stage,eco,$(BUILD_DIR),$(ECO_INPUTS),$(THREADS) $(ECO_SPEF) $(ECO_REROUTE),$(ECO_OUTPUTS),\
+	$(call stage,eco,$(BUILD_DIR),$(ECO_INPUTS),$(THREADS) $(ECO_SPEF),$(ECO_OUTPUTS),\
 		rm -f $(BUILD_DIR)/7_eco_route.odb && \
-		$(if $(ECO_SPEF),GCT_SIGNOFF_SPEF=$(ECO_SPEF)) $(if $(ECO_REROUTE),GCT_ECO_REROUTE="$(ECO_REROUTE)") \
-		$(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log && \
+		$(if $(ECO_SPEF),GCT_SIGNOFF_SPEF=$(ECO_SPEF)) $(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log && \
 		GCT_FINISH_FROM=$(BUILD_DIR)/7_eco_route.odb GCT_FINISH_NAME=7_eco \
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/eco_finish.log)
 

@@ -36,26 +36,6 @@ if {[info exists ::env(GCT_ECO_CLEAR)]} {
     }
   }
   utl::info FLW 120 "wires of $cleared more nets cleared before the detailed route"
-
-  # Nets routed again from scratch
-  # GCT_ECO_REROUTE names nets whose wire the round clears and routes
-  # afresh, such as a trunk net left open. They get guides from a global
-  # route with the routing stage's settings.
-  if {[info exists ::env(GCT_ECO_REROUTE)] && [string trim $::env(GCT_ECO_REROUTE)] ne ""} {
-    set rerouted 0
-    foreach name $::env(GCT_ECO_REROUTE) {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        utl::error FLW 174 "GCT_ECO_REROUTE names $name, which is not in the design"
-      }
-      incr rerouted [clear_wire $net]
-    }
-    set_routing_layers -signal M2-M7 -clock M6-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-    set_global_routing_layer_adjustment M2 0.5
-    global_route -congestion_iterations 100
-    utl::info FLW 175 "$rerouted nets named in GCT_ECO_REROUTE cleared and routed globally: $::env(GCT_ECO_REROUTE)"
-  }
   # The trunk's wiring is held through the route, as in the routing stage
   # (flow/trunk_procs.tcl). A trunk net whose wire the round cleared is
   # routed again like any other net.
