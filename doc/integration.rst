@@ -679,9 +679,21 @@ beyond pin access on 183 of the 187 trunk nets, nearly all of it short
 steps on M2 to M5 beside the trunk buffers' and clock gates' pins (release
 1.2, read by the same rule: 313.76 um and 1,332 vias). For the chip this
 is a routing-rule item inside the block: the trunk's wires below M6 are in
-the extraction, the timing models and every timing figure above. Four
-attempts to close it are in the run record Clock trunk pin access; the best
-routed trial, outside the flow, left 168.66 um.
+the extraction, the timing models and every timing figure above. Five
+attempts to close it are in the run record Clock trunk pin access. The
+fifth, which wires the trunk before every other net and holds it, left no
+trunk wire below M6 beyond pin access on the release 1.4 run's layout, but
+that layout failed sign-off and is not handed off (run record Release 1.4
+run).
+
+The flow after release 1.3 writes the ``func`` and ``shift`` constraints at
+every corner (``gemlik_ct_func_TT.sdc``, ``gemlik_ct_func_FF.sdc`` and the
+same for ``shift``) beside the ``SS_EOL`` files above. Each counts its port
+budgets from the register nearest the mean clock arrival at its own corner,
+which is the register that sign-off's constraints take there. Read at
+``FF`` with the ``SS_EOL`` file, release 1.3's views give input paths up to
+2.76 ps more hold slack than sign-off; a top timed at ``FF`` should use the
+``FF`` file once a release carries it.
 
 The three rows that release 1.1 left open (trunk layers under the earlier
 2 um rule, the ECO round and the timing models against flat timing) were

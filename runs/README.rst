@@ -298,3 +298,13 @@ whose scripts and RTL the run used.
      - 0 (router)
      - 7,756.2
      - ``release_1_3.rst``
+   * - release 1.4 run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone, trunk wired first and held
+     - 2acd875
+     - sign-off, SIGNOFF FAIL (routing, drc, lvs, parasitics, electrical); trunk report PASS
+     - +143.3
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 (router); 23 M3.S.6 (sign-off deck)
+     - 7,751.6
+     - ``release_1_4.rst``

@@ -380,9 +380,11 @@ Fix
 * Stacks session (``flow/trunk_wiring.tcl``, step ``stacks``): a scratch
   session on the routing stage's database with every other signal net
   removed gives each trunk pin a net of its own to a port on M5 at its
-  access place (the M5 landing of a VIA56) and routes M2 to M5 only. A
-  stack that still ends beyond pin access gets its pin's next place and is
-  routed again, up to three rounds.
+  access place (the M5 landing of a VIA56) and routes M2 to M5 only. At
+  the release run's commit a stack that still ended beyond pin access got
+  its pin's next place and was routed again; that second round left a stack
+  open (below) and was taken out in commit b581547, so such a stack is now
+  listed and kept.
 * Trunk session (step ``trunk``): each trunk net gets a port on the M6 piece
   of each of its pins' places in place of its pins and is routed on M6 and
   M7 only.
@@ -429,9 +431,9 @@ against the pin-access zone as the trunk report judges it):
    * - stack ends on M5 at the place (port on M5, M2 to M5 only)
      - all 1,183
      - 1
-   * - as committed: the same and a second round for that one
+   * - the same and a second round for that one (release run's commit)
      - all 1,183
-     - 0
+     - 0, but that stack open, found only by sign-off
 
 In the 94, 36 and 9 the router landed the stack's last vias one or more M5
 tracks off its port, next to a strap or an M6 pad, and joined the port on
@@ -481,3 +483,110 @@ before any other net was routed::
    trunk_report: PASS
 
 The release 1.4 run is the first routed layout of the committed flow.
+
+Release 1.4 run
+~~~~~~~~~~~~~~~
+
+The release run (``release_1_4.rst``) is the first routed layout of the
+committed flow. Its tree stage moved the same 130 cells, its stacks session
+again needed one second round, and its trunk session ended with 0
+violations (116, 8, 3, 0). The routing stage logged::
+
+   [INFO FLW-0162] trunk wiring installed on 187 of 187 trunk nets
+   [INFO FLW-0163] trunk held through the detailed route: 0 nets changed ()
+   [INFO FLW-0088] 0 trunk nets with a via or a wire middle below M6 beyond pin access:
+   [INFO FLW-0084] detailed route: 0 violations left, in 5_route_drc.rpt
+
+``5_route_trunk.rpt`` lists every trunk net's wire by layer and its vias
+before and after the route of the other nets, and ends with "0 trunk nets
+whose shapes changed, 0 whose lengths or vias changed". The ECO round held
+all 187 trunk nets through its own route. The trunk report on the final
+layout::
+
+   Total below M6 beyond pin access: 0.00 um of wire and 0 vias, on 0 of 187 trunk nets
+   trunk_report: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (``7_eco``)
+     - release 1.4 (``7_eco``)
+   * - trunk below M6 beyond pin access
+     - 301.85 um, 1,323 vias, 183 of 187 nets
+     - 0.00 um, 0 vias, 0 nets
+   * - beyond, by layer (M2, M3, M4, M5)
+     - 31.4, 155.1, 68.2, 47.1 um
+     - 0, 0, 0, 0
+   * - pieces beyond, up to 0.1, 0.5, 1 um and longer
+     - 924, 546, 112, 43
+     - none
+   * - trunk wire within pin access (M2, M3, M4, M5)
+     - 71.35, 270.77, 127.11, 74.94 um in all, beyond included
+     - 3.94, 33.78, 21.83, 33.79 um
+   * - trunk wire on M6, M7
+     - 2,107.85, 2,560.22 um
+     - 2,388.74, 2,891.31 um
+   * - trunk pins without an access place
+     - (no access places)
+     - 0 of 1,183
+   * - clock insertion ``SS_EOL``, ``TT``, ``FF``
+     - 290.2, 222.3, 197.8 ps
+     - 283.9, 216.5, 192.0 ps
+   * - clock skew ``SS_EOL``, ``TT``, ``FF``
+     - 53.4, 44.9, 42.4 ps
+     - 43.2, 35.3, 32.8 ps
+   * - worst clock transition ``SS_EOL``, ``TT``, ``FF``
+     - 41.8, 38.6, 39.3 ps
+     - 38.9, 35.9, 36.4 ps
+   * - router violations after the detailed route
+     - 0
+     - 0
+   * - detailed route of the routing stage
+     - 28 min 22 s
+     - 19 min 4 s, after 6 min for the stacks and 7 min for the trunk
+
+Clock figures from ``tests/clock_checks.tcl`` (own check, ``func`` and
+``shift`` alike), trunk figures from ``tests/trunk_report.py``, summed over
+its per-net rows. Setup and hold are in the release record.
+
+What sign-off found
+~~~~~~~~~~~~~~~~~~~
+
+The layout that passed the trunk report failed sign-off on three faults of
+the trunk wiring (and on a fourth, the scan-enable transitions, which the
+release record describes):
+
+* One stack was open. In the release run the stacks session's first pass
+  left one stack beyond pin access, and the second round gave it another
+  access place by moving its port; the router routed it again to the port's
+  old access point, and the trunk's via went to the new place. Sign-off's
+  ``lvs`` and ``parasitics`` checks named ``clk_tap_north_4_0_1_net``
+  (the input of ``u_counters.u_product_gate.u_icg_clone_1``). The trunk
+  report measures wire by layer and cannot see an open. Making a new net
+  and port for the stack in the same session stopped the router
+  (``DRT-0104``), so the round was taken out (commit b581547): a stack
+  beyond pin access is listed and kept, and a stack that misses its port
+  stops the session. On the release 1.3 tree stage's database with the
+  committed moves the session then ends with every stack on its port and
+  one stack (that same pin) beyond pin access.
+* Sign-off's ``drc`` found 23 violations of M3.S.6, corner-to-corner spacing
+  of 20 nm between two M3 shapes, which release 1.3 did not have, and its
+  ``routing`` check 39 corner-spacing violations on M2, M3 and M4. Each lies
+  at a corner of a low-layer piece of a trunk stack (for example
+  ``clk_tap_north_1_4_0_net`` at (81.64, 109.72) um). While the trunk is
+  held its shapes are special wires, and the router kept the signal wires'
+  corners closer to them than the rules allow. We have not fixed it. The
+  next step is to make the held shapes larger by the corner spacing on M2
+  to M5 for the route, so that the router keeps the signal wires off them,
+  or to hold the trunk's low-layer pieces as blockages with that margin.
+* Sign-off's ``routing`` check found 335 trunk M5 pieces under the minimum
+  area (0.002 um2). A stack ends on M5 at its access place, where the
+  routing stage adds a VIA56 whose M5 landing is 0.024 by 0.054 um; in the
+  stacks session the port made up the area, so the router added no patch.
+  We have not fixed it either. The next step is to write the landing as an
+  M5 piece of the minimum area, centred on the via, which the access
+  place's column already keeps clear.
+
+So the trunk criterion is met on a routed layout, but not yet on one that
+passes sign-off, and ``trunk_layers`` stays in ``signoff/pending``.

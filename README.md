@@ -23,34 +23,43 @@ to more than 0.1 point away from 52%.
 ## Status
 
 Release 1.3 is commit 077831e (tag `v1.3`). **The signoff command signs it
-off.** Its release run, one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on a clean clone with an empty build, from synthesis to the workload power
-(record in `runs/release_1_3.rst`), gave SIGNOFF PASS with 27 checks
-passed and wrote `runs/signoff.csv`. `signoff run signoff/gemlik_ct.toml -D stage=7_eco --release` on the same
-build gave SIGNOFF PASS with 28 checks passed. Every own check passed
-apart from the trunk report, which fails (below), and every own check's bad
-input failed its check as it must, so the run ended with status 1. Every
-figure below comes from that run unless marked; the commits after 077831e
-change the run records (with trial scripts in `runs/trials/`, outside the
-flow), the pending list, the README, the integration notes and the
-pictures' script only.
+off, and it is the signed-off release.** Its release run, one `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` on a clean clone with an empty build, from
+synthesis to the workload power (record in `runs/release_1_3.rst`), gave
+SIGNOFF PASS with 27 checks passed; `signoff run signoff/gemlik_ct.toml -D
+stage=7_eco --release` on the same build gave SIGNOFF PASS with 28 checks
+passed. Every own check passed apart from the trunk report, and every own
+check's bad input failed its check as it must. Every figure in the table
+below comes from that run unless marked. `runs/signoff.csv` holds that
+run's figures.
 
-Commits after release 1.3 change the flow for release 1.4: the tree stage
-gives every clock trunk pin an access place, the routing stage wires the
-trunk first (an access stack from each pin to M6, then the trunk on M6 and
-M7 only) and holds it while every other net is routed, and the ECO round
-holds it too (`runs/trunk_access.rst`, Fifth attempt). On one routed trial
-layout this left 2.26 um and 78 vias below M6 beyond pin access on 30 of
-the 187 trunk nets; the committed access places left no stack beyond pin
-access in the trial of the stacks alone. Release 1.4 is not made yet, and
-the figures in this section are release 1.3's.
+**Release 1.4 is not made.** Its release run (`runs/release_1_4.rst`), one
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit
+2acd875, wired the clock trunk first and held it while every other net was
+routed (`runs/trunk_access.rst`, Fifth attempt). **On its layout the trunk
+report passed: 0.00 um of wire and 0 vias below M6 beyond pin access on all
+187 trunk nets** (release 1.3: 301.85 um, 1,323 vias), with clock insertion
+283.9 / 216.5 / 192.0 ps, skew 43.2 / 35.3 / 32.8 ps and clock transition
+38.9 / 35.9 / 36.4 ps at `SS_EOL` / `TT` / `FF`, setup WNS +143.3 ps at
+`SS_EOL` and hold WNS +5.3 ps at `FF`. But the run ended SIGNOFF FAIL
+(routing, drc, lvs, parasitics, electrical): one trunk stack left open by the
+stacks session's second round, 335 trunk M5 pieces under the minimum area,
+corner spacing between held trunk pieces and signal wires (39 router-rule
+and 23 deck markers), and six scan-enable pins at up to 78.40 ps against
+75 ps. The open stack, the scan-enable repair, the views' per-corner
+constraints and the recipe's stop after a failing signoff command are fixed
+in commits after 2acd875 without a release run; the M5 area and the corner
+spacing are open. The trunk criterion therefore stays open in
+`signoff/pending` (`trunk_layers`), since it is not yet met on a layout that
+passes sign-off.
 
 Release 1.3 recovers area: the placement, tree, routing and ECO changes of
 `runs/recovery.rst` take the block from 56,765 to 49,794 standard cells with
 more setup and hold margin than release 1.2 had. Its trunk row is not met:
 301.85 um of wire and 1,323 vias below M6 beyond pin access on 183 of the
-187 trunk nets. Four attempts (`runs/trunk_access.rst`) have not closed it,
-and `signoff/pending` holds it as `trunk_layers` with its best figures.
+187 trunk nets. The fifth attempt closes it on the release 1.4 run's layout,
+which does not pass sign-off (above), and `signoff/pending` holds it as
+`trunk_layers` with both figures.
 
 ![Placed cells by unit, macros and clock trunk, release 1.3](runs/images/release_1_3_layout.png)
 
