@@ -29,6 +29,15 @@ command failing, its subshell ended before it wrote its status, and
 steps were run afterwards on the same build, from the same clone, with
 ``make reports check_views_compare power pictures THREADS=4``.
 
+.. image:: images/release_1_4_run_layout.png
+   :width: 600
+
+The trunk of the run's ``7_eco``, drawn by ``make pictures`` after the run
+(nothing is drawn in red, the colour of wire below M6 beyond pin access):
+
+.. image:: images/release_1_4_run_trunk.png
+   :width: 600
+
 What failed
 -----------
 
@@ -130,7 +139,41 @@ targets named.
      - 0
      - 0
 
-POST_FIGURES
+Timing at every corner from the signoff command (``timing/MODE/CORNER``,
+worst slack; TNS 0 everywhere, every worst slack positive):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup ``SS_EOL``, ``TT``, ``FF``
+     - hold ``SS_EOL``, ``TT``, ``FF``
+   * - ``func``
+     - +143.3, +313.2, +365.8 ps (1.3: +143.0, +310.0, +362.8)
+     - +28.5, +15.2, +5.3 ps (1.3: +28.5, +15.2, +6.4)
+   * - ``shift``
+     - +926.0, +994.4, +1,026.1 ps (1.3: +930.0, +997.1, +1,028.3)
+     - +28.5, +15.2, +5.3 ps
+
+Hold at ``FF`` (+5.319 ps) is 1.1 ps below release 1.3's and just above the
++5.3 ps target; the worst path is a scan input, in
+``reports/release_1_4_timing_excerpt.txt``. Workload power from ``make
+power`` after the run: ``TT`` 46.478 mW (1.3: 46.485), of which the clock
+network 5.828 mW or 12.5% (1.3: 5.818 mW, 12.5%); ``SS_EOL`` 44.176 mW
+(1.3: 44.188), standard-cell leakage there 1.107 mW (1.3: 1.112).
+
+The view comparison ran after the timing reports this time. At ``SS_EOL``
+the views' flat read-back equals ``make reports`` to the picosecond; at
+``FF`` it read setup 367.97 ps against 365.78 ps and hold 4.28 ps against
+5.32 ps, since the views' constraints named ``SS_EOL``'s reference registers
+(``reports/release_1_4_check_views_summary.txt``). That is what commit
+3d671a1 fixes; on release 1.3's ``7_eco`` the ``FF`` read-back with the new
+``FF`` constraints equals ``make reports`` (362.76 and 6.43 ps).
+
+An ECO round on this run's ``6_final`` with the scan-enable fix and the open
+net routed afresh (a knob taken out again in c7eb252) repaired the six SE
+pins on its own estimate, but its detailed route ended without a message in
+its second attempt, so no sign-off run followed.
 
 Not checked
 -----------

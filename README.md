@@ -53,6 +53,8 @@ spacing are open. The trunk criterion therefore stays open in
 `signoff/pending` (`trunk_layers`), since it is not yet met on a layout that
 passes sign-off.
 
+![Clock trunk of the release 1.4 run, with nothing below M6 beyond pin access](runs/images/release_1_4_run_trunk.png)
+
 Release 1.3 recovers area: the placement, tree, routing and ECO changes of
 `runs/recovery.rst` take the block from 56,765 to 49,794 standard cells with
 more setup and hold margin than release 1.2 had. Its trunk row is not met:
