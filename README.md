@@ -31,7 +31,9 @@ stage=7_eco --release` on the same build gave SIGNOFF PASS with 28 checks
 passed. Every own check passed apart from the trunk report, and every own
 check's bad input failed its check as it must. Every figure in the table
 below comes from that run unless marked. `runs/signoff.csv` holds that
-run's figures.
+run's figures. The flow on main is no longer release 1.3's: it carries the
+fifth trunk attempt and the fixes that followed the release 1.4 run, so
+release 1.3 is rebuilt from its tag.
 
 **Release 1.4 is not made.** Its release run (`runs/release_1_4.rst`), one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit
