@@ -51,7 +51,8 @@ and 23 deck markers), and six scan-enable pins at up to 78.40 ps against
 75 ps. The open stack, the scan-enable repair, the views' per-corner
 constraints and the recipe's stop after a failing signoff command are fixed
 in commits after 2acd875 without a release run; the M5 area and the corner
-spacing are open. The trunk criterion therefore stays open in
+spacing are open, so a full run of main is expected to fail sign-off on
+them. The trunk criterion therefore stays open in
 `signoff/pending` (`trunk_layers`), since it is not yet met on a layout that
 passes sign-off.
 
