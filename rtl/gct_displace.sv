@@ -6,7 +6,9 @@
 // point only, so a match seen in T1 still holds in T3. A chain step moves the
 // entry in flight into its other bucket, taking the older resident's slot when
 // the bucket is full, and a stash retry moves a stash entry into the first
-// empty slot of its buckets. Both check the age of every entry they move.
+// empty slot of its buckets. Both check the age of every entry they move. The
+// move into the reserved stash slot after the last step touches no bucket, so
+// no event cancels it, and events on the entry itself are settled against it.
 module gct_displace
   import gct_pkg::*;
 (
@@ -121,6 +123,10 @@ module gct_displace
   logic own_chain;
   logic own_park;
   logic own_retry;
+  logic park_fresh;
+  logic park_close;
+  logic park_refresh;
+  logic park_leave;
   logic result_effect;
   logic result_outcome;
   logic result_swap;
@@ -130,12 +136,19 @@ module gct_displace
   logic [7:0] stash_match;
   logic fly_match;
 
+  // A park that commits in this slot B moves the entry in flight into its
+  // reserved slot, so an event compared now is matched against the slot.
+  logic fly_hit;
+
+  assign fly_hit = held_match(fly, issue_event);
+
   always_ff @(posedge clk) begin
     if (slot_b) begin
       for (int s = 0; s < STASH_SLOTS; s++) begin
-        stash_match[s] <= issue_valid & stash_valid[s] & held_match(stash[s], issue_event);
+        stash_match[s] <= issue_valid & ((stash_valid[s] & held_match(stash[s], issue_event))
+                                         | (park_store & stash_reserved[s] & fly_hit));
       end
-      fly_match <= issue_valid & fly_busy & held_match(fly, issue_event);
+      fly_match <= issue_valid & fly_busy & ~park_leave & fly_hit;
     end
   end
 
@@ -222,7 +235,7 @@ module gct_displace
   assign park = fly_count == 4'(MAX_CHAIN);
   assign fly_pair = held_buckets(fly);
   assign fly_request = fly_busy;
-  assign fly_touch = 2'b11;
+  assign fly_touch = park ? 2'b00 : 2'b11;
   assign fly_read = park ? 2'b00 : (fly.way ? 2'b01 : 2'b10);
   assign fly_bucket0 = fly_pair[BUCKET_BITS-1:0];
   assign fly_bucket1 = fly_pair[2*BUCKET_BITS-1:BUCKET_BITS];
@@ -254,6 +267,26 @@ module gct_displace
       own_chain <= grant_fly & ~park;
       own_park <= grant_fly & park;
       own_retry <= grant_retry;
+    end else if (park_close) begin
+      own_park <= 1'b0;
+    end
+  end
+
+  // Events on the entry during its park
+  // A close ends the chain at once and the park then does nothing. A refresh
+  // makes the entry young again, so the park stores it whatever its age check
+  // of the older stamp found.
+  assign park_close = own_park & (op_step != 8'd0) & t3_close_other & fly_match;
+  assign park_refresh = own_park & (op_step != 8'd0) & t3_refresh_other & fly_match;
+  assign park_leave = commit_ok & own_park;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_fresh <= 1'b0;
+    end else if (grant_fly | grant_retry | grant_sweep) begin
+      park_fresh <= 1'b0;
+    end else if (park_refresh) begin
+      park_fresh <= 1'b1;
     end
   end
 
@@ -348,12 +381,20 @@ module gct_displace
       bg_put <= 4'd0;
     end else if (op_step[4]) begin
       result_effect <= own_chain | own_park | (own_retry & (snap_stale | retry_place));
-      result_outcome <= ((own_chain | own_park | own_retry) & snap_stale) | (own_chain & ~snap_stale & (target_full == 2'b11) & victim_stale);
+      result_outcome <= ((own_chain | (own_park & ~park_fresh) | own_retry) & snap_stale)
+                      | (own_chain & ~snap_stale & (target_full == 2'b11) & victim_stale);
       result_swap <= own_chain & chain_swap;
-      result_store <= own_park & ~snap_stale;
+      result_store <= own_park & (~snap_stale | park_fresh);
       bg_write[0] <= (own_chain & ~snap_stale & ~target_way) | (own_retry & retry_place & (retry_first[1:0] != 2'b00));
       bg_write[1] <= (own_chain & ~snap_stale & target_way) | (own_retry & retry_place & (retry_first[3:2] != 2'b00));
       bg_put <= ({4{own_chain & ~snap_stale}} & slot_mask) | ({4{own_retry & retry_place}} & retry_first);
+    end else if (park_close) begin
+      result_effect <= 1'b0;
+      result_outcome <= 1'b0;
+      result_store <= 1'b0;
+    end else if (park_refresh) begin
+      result_outcome <= 1'b0;
+      result_store <= 1'b1;
     end
   end
 
@@ -498,17 +539,19 @@ module gct_displace
     end
   end
 
+  // CHAIN is registered with the count, so that a read never sees the chain
+  // without its reserved slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stash_used <= 4'd0;
+      chain_busy <= 1'b0;
       stat_chain_stash <= 1'b0;
     end else begin
       stash_used <= used_count;
+      chain_busy <= fly_busy;
       stat_chain_stash <= park_store;
     end
   end
-
-  assign chain_busy = fly_busy;
 
   // Checks
   logic [8:0] match_set;
