@@ -42,11 +42,11 @@ VIEWS_OUTPUTS = $(addprefix $(BUILD_DIR)/views/$(DESIGN),.gds .lef .v _pg.v _SS_
 .PHONY: cts route finish eco views reports trunk_report pictures check_views
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR),$(CTS_INPUTS),$(THREADS),$(CTS_OUTPUTS),\
+	$(call stage,cts,$(BUILD_DIR),$(CTS_INPUTS),$(THREADS) $(TRUNK_FIRST),$(CTS_OUTPUTS),\
 		$(BACKEND_RUN) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log)
 
 route: cts
-	$(call stage,route,$(BUILD_DIR),$(ROUTE_INPUTS),$(THREADS),$(ROUTE_OUTPUTS),\
+	$(call stage,route,$(BUILD_DIR),$(ROUTE_INPUTS),$(THREADS) $(TRUNK_FIRST),$(ROUTE_OUTPUTS),\
 		$(BACKEND_RUN) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log)
 
 finish: route
@@ -54,7 +54,7 @@ finish: route
 		$(BACKEND_RUN) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/finish.log)
 
 eco: finish
-	$(call stage,eco,$(BUILD_DIR),$(ECO_INPUTS),$(THREADS) $(ECO_SPEF),$(ECO_OUTPUTS),\
+	$(call stage,eco,$(BUILD_DIR),$(ECO_INPUTS),$(THREADS) $(TRUNK_FIRST) $(ECO_SPEF),$(ECO_OUTPUTS),\
 		rm -f $(BUILD_DIR)/7_eco_route.odb && \
 		$(if $(ECO_SPEF),GCT_SIGNOFF_SPEF=$(ECO_SPEF)) $(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log && \
 		GCT_FINISH_FROM=$(BUILD_DIR)/7_eco_route.odb GCT_FINISH_NAME=7_eco \

@@ -17,6 +17,8 @@ if {[info exists ::env(GCT_LIB_DIR)]} {
 file mkdir $build_dir
 
 set thread_count 4
+set trunk_first [expr {[info exists ::env(GCT_TRUNK_FIRST)] && $::env(GCT_TRUNK_FIRST)}]
+
 if {[info exists ::env(FLOW_THREADS)]} {
   set thread_count $::env(FLOW_THREADS)
 }

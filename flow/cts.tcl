@@ -551,10 +551,12 @@ foreach inst [$block getInsts] {
 # trunk pins one, and the other cells are legalized around it. The first
 # attempt moved only the buffer inputs that lay under an M5 strap (81 on the
 # release 1.2 placement, runs/trunk_access.rst); on the release 1.3 tree
-# stage's database this step moves 112 cells.
-source $flow_dir/trunk_procs.tcl
-set ::access_rules [access_rules]
-utl::info FLW 167 "[load_supply_shapes] supply shapes on M5 and M6"
+# stage's database this step moves 112 cells. It runs with TRUNK_FIRST=1.
+if {$trunk_first} {
+  source $flow_dir/trunk_procs.tcl
+  set ::access_rules [access_rules]
+  utl::info FLW 167 "[load_supply_shapes] supply shapes on M5 and M6"
+}
 
 proc trunk_pins_of {inst} {
   set pins {}
@@ -679,7 +681,7 @@ proc clear_trunk_pins {} {
   return $moved
 }
 
-if {[clear_trunk_pins] > 0} {
+if {$trunk_first && [clear_trunk_pins] > 0} {
   detailed_placement
 }
 
@@ -982,7 +984,7 @@ repair_flow_hold -hold_margin $hold_margin -max_buffer_percent 30
 legalize
 # Legalizing around the repair's buffers can move a tree cell: each trunk
 # pin is given its access place again.
-if {[clear_trunk_pins] > 0} {
+if {$trunk_first && [clear_trunk_pins] > 0} {
   detailed_placement
 }
 check_placement -verbose

@@ -36,32 +36,36 @@ if {[info exists ::env(GCT_ECO_CLEAR)]} {
     }
   }
   utl::info FLW 120 "wires of $cleared more nets cleared before the detailed route"
-  # The trunk's wiring is held through the route, as in the routing stage
-  # (flow/trunk_procs.tcl). A trunk net whose wire the round cleared is
-  # routed again like any other net.
-  source $flow_dir/trunk_procs.tcl
-  set trunk_held {}
-  set trunk_nets [find_trunk_nets]
-  foreach net $trunk_nets {
-    if {[$net getWire] ne "NULL"} {
-      lappend trunk_held $net
+  # With TRUNK_FIRST=1 the trunk's wiring is held through the route, as in
+  # the routing stage (flow/trunk_procs.tcl). A trunk net whose wire the
+  # round cleared is routed again like any other net.
+  if {$trunk_first} {
+    source $flow_dir/trunk_procs.tcl
+    set trunk_held {}
+    set trunk_nets [find_trunk_nets]
+    foreach net $trunk_nets {
+      if {[$net getWire] ne "NULL"} {
+        lappend trunk_held $net
+      }
     }
-  }
-  # Their routing statements, the router's patches included, from DEF
-  write_def $build_dir/7_eco_held.def
-  set trunk_names [lmap net $trunk_held {$net getName}]
-  set routes [dict create]
-  dict for {name statements} [read_def_routes $build_dir/7_eco_held.def clk*] {
-    if {$name in $trunk_names} {
-      dict set routes $name $statements
+    # Their routing statements, the router's patches included, from DEF
+    write_def $build_dir/7_eco_held.def
+    set trunk_names [lmap net $trunk_held {$net getName}]
+    set routes [dict create]
+    dict for {name statements} [read_def_routes $build_dir/7_eco_held.def clk*] {
+      if {$name in $trunk_names} {
+        dict set routes $name $statements
+      }
     }
+    set held [hold_nets $trunk_held $routes]
+    utl::info FLW 165 "[llength $trunk_held] trunk nets held, [expr {[llength $trunk_nets] - [llength $trunk_held]}] routed again"
   }
-  set held [hold_nets $trunk_held $routes]
-  utl::info FLW 165 "[llength $trunk_held] trunk nets held, [expr {[llength $trunk_nets] - [llength $trunk_held]}] routed again"
   detailed_route -output_drc $build_dir/7_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set changed [release_nets $held]
-  if {[llength $changed] > 0} {
-    utl::error FLW 166 "the ECO detailed route changed the held trunk wiring of [llength $changed] nets: $changed"
+  if {$trunk_first} {
+    set changed [release_nets $held]
+    if {[llength $changed] > 0} {
+      utl::error FLW 166 "the ECO detailed route changed the held trunk wiring of [llength $changed] nets: $changed"
+    }
   }
   set violations [detailed_route_num_drvs]
   utl::info FLW 103 "ECO detailed route: $violations violations left, in 7_eco_drc.rpt"

@@ -257,6 +257,113 @@ estimate_parasitics -global_routing
 report_checks -scenes FF -path_delay min -group_path_count 400 -endpoint_path_count 1 \
   -format end -digits 1 > $build_dir/5_route_hold_gr.rpt
 
+# Trunk guides
+# The incremental global routes above give trunk nets short detours below
+# M6 (the release run's clk_trunk_west_1_2_net ran 10 um on M4 where M6 was
+# full along the ribs' row), and the detailed router changed an M6 wire's
+# track through M5 on 11 nets, since an M6 guide offers no vertical layer.
+# Each trunk net's guides are rewritten before detailed routing: below M6
+# only the gcells of its own pins stay, as pin access; every other box below
+# M6 moves to M6 and M7, and every M6 and M7 box is offered on both layers,
+# so that a track change can go through M7. With TRUNK_FIRST=1 the trunk is
+# wired ahead of the other nets instead (Trunk wiring below).
+proc rewrite_trunk_guides {nets} {
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set gcell [[ord::get_db_block] getGCellGrid]
+  set grid_x [$gcell getGridX]
+  set grid_y [$gcell getGridY]
+  set moved 0
+  set kept 0
+  foreach net $nets {
+    # Gcells that hold a pin of the net
+    set pin_cells {}
+    foreach iterm [$net getITerms] {
+      lappend pin_cells [gcell_box [$iterm getBBox] $grid_x $grid_y]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pin_cells [gcell_box [$bterm getBBox] $grid_x $grid_y]
+    }
+    set upper {}
+    set lower {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$guide getLayer] getRoutingLevel] >= 6} {
+        lappend upper $rect
+        odb::dbGuide_destroy $guide
+        continue
+      }
+      set access {}
+      foreach cell $pin_cells {
+        set part [rect_and $rect $cell]
+        if {$part ne ""} {
+          lappend access $part
+        }
+      }
+      if {[llength $access] == 1 && $access eq [list $rect]} {
+        incr kept
+        continue
+      }
+      lappend lower [list [$guide getLayer] $access]
+      lappend upper $rect
+      odb::dbGuide_destroy $guide
+      incr moved
+    }
+    foreach entry $lower {
+      lassign $entry layer access
+      foreach part $access {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$part] 0
+      }
+    }
+    foreach rect [lsort -unique $upper] {
+      odb::dbGuide_create $net $m6 $m6 [odb::new_Rect {*}$rect] 0
+      odb::dbGuide_create $net $m7 $m7 [odb::new_Rect {*}$rect] 0
+    }
+  }
+  utl::info FLW 85 "trunk guides: $moved boxes below M6 moved up to M6 and M7, $kept pin-access boxes kept"
+}
+
+# The gcell box around a pin's bounding box
+proc gcell_box {box grid_x grid_y} {
+  set x0 [lindex $grid_x 0]
+  set y0 [lindex $grid_y 0]
+  foreach x $grid_x {
+    if {$x <= [$box xMin]} { set x0 $x }
+  }
+  foreach y $grid_y {
+    if {$y <= [$box yMin]} { set y0 $y }
+  }
+  set x1 [lindex $grid_x end]
+  set y1 [lindex $grid_y end]
+  foreach x [lreverse $grid_x] {
+    if {$x >= [$box xMax]} { set x1 $x }
+  }
+  foreach y [lreverse $grid_y] {
+    if {$y >= [$box yMax]} { set y1 $y }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Intersection of two boxes {x0 y0 x1 y1}, or "" where they do not overlap
+proc rect_and {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return ""
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+if {!$trunk_first} {
+  rewrite_trunk_guides [find_trunk_nets]
+}
+
 # Timing gate
 # Detailed routing starts only with setup and hold nearly met at global
 # route, since it cannot recover a miss. GCT_ROUTE_ANYWAY=1 lets a trial go
@@ -284,99 +391,107 @@ if {($setup_slack < -30.0 || $hold_slack < -10.0) \
 # is then held while the other nets are routed: each trunk net becomes
 # special, with its shapes as special wires, and gets its own wire back
 # after the route. The trunk nets keep their rule.
-source $flow_dir/trunk_procs.tcl
-set trunk_dir $build_dir/5_route_trunk
-file delete -force $trunk_dir
-file mkdir $trunk_dir
-write_db $trunk_dir/start.odb
-foreach step {stacks trunk} {
-  set ::env(GCT_TRUNK_STEP) $step
-  set ::env(GCT_TRUNK_DB) $trunk_dir/start.odb
-  set ::env(GCT_TRUNK_DIR) $trunk_dir
-  set status [catch {exec [info nameofexecutable] -no_splash -threads $thread_count -exit \
-    $flow_dir/trunk_wiring.tcl > $trunk_dir/$step.log 2>@ stderr} message]
-  set channel [open $trunk_dir/$step.log]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {FLW-01[5-9]} $line]} {
-      puts $line
-    }
-  }
-  close $channel
-  if {$status != 0 || ![file exists $trunk_dir/${step}_status.txt]} {
-    utl::error FLW 160 "trunk wiring session $step failed, see $trunk_dir/$step.log"
-  }
-  set channel [open $trunk_dir/${step}_status.txt]
-  set status_text [read $channel]
-  close $channel
-  if {![regexp {violations 0\y} $status_text]} {
-    utl::error FLW 161 "trunk wiring session $step left violations: [string trim $status_text]"
-  }
-}
-set trunk_nets [find_trunk_nets]
-foreach net $trunk_nets {
-  $net clearGuides
-}
-set trunk_routes [install_trunk_wiring $trunk_dir]
-utl::info FLW 162 "trunk wiring installed on [dict size $trunk_routes] of [llength $trunk_nets] trunk nets"
-
-# Trunk wire by net: length on each layer and vias, before and after the
-# other nets are routed
-proc trunk_table {nets} {
-  set table [dict create]
-  foreach net $nets {
-    set lengths [dict create]
-    set vias 0
-    foreach shape [wire_shapes [$net getWire]] {
-      if {[lindex $shape 0] eq "wire"} {
-        lassign $shape - layer x0 y0 x1 y1
-        set width [[[ord::get_db_tech] findLayer $layer] getWidth]
-        dict incr lengths $layer [expr {max($x1 - $x0, $y1 - $y0) - $width}]
-      } else {
-        incr vias
+if {$trunk_first} {
+  source $flow_dir/trunk_procs.tcl
+  set trunk_dir $build_dir/5_route_trunk
+  file delete -force $trunk_dir
+  file mkdir $trunk_dir
+  write_db $trunk_dir/start.odb
+  foreach step {stacks trunk} {
+    set ::env(GCT_TRUNK_STEP) $step
+    set ::env(GCT_TRUNK_DB) $trunk_dir/start.odb
+    set ::env(GCT_TRUNK_DIR) $trunk_dir
+    set status [catch {exec [info nameofexecutable] -no_splash -threads $thread_count -exit \
+      $flow_dir/trunk_wiring.tcl > $trunk_dir/$step.log 2>@ stderr} message]
+    set channel [open $trunk_dir/$step.log]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {FLW-01[5-9]} $line]} {
+        puts $line
       }
     }
-    dict set table [$net getName] [list $lengths $vias]
+    close $channel
+    if {$status != 0 || ![file exists $trunk_dir/${step}_status.txt]} {
+      utl::error FLW 160 "trunk wiring session $step failed, see $trunk_dir/$step.log"
+    }
+    set channel [open $trunk_dir/${step}_status.txt]
+    set status_text [read $channel]
+    close $channel
+    if {![regexp {violations 0\y} $status_text]} {
+      utl::error FLW 161 "trunk wiring session $step left violations: [string trim $status_text]"
+    }
   }
-  return $table
-}
-set trunk_before [trunk_table $trunk_nets]
+  set trunk_nets [find_trunk_nets]
+  foreach net $trunk_nets {
+    $net clearGuides
+  }
+  set trunk_routes [install_trunk_wiring $trunk_dir]
+  utl::info FLW 162 "trunk wiring installed on [dict size $trunk_routes] of [llength $trunk_nets] trunk nets"
 
-# Detailed route, trunk held
-set held [hold_nets $trunk_nets $trunk_routes]
-detailed_route -output_drc $build_dir/5_route_drc.rpt \
-  -save_guide_updates -drc_report_iter_step 10 -verbose 1
-set changed [release_nets $held]
-set trunk_after [trunk_table $trunk_nets]
-set channel [open $build_dir/5_route_trunk.rpt w]
-puts $channel "Trunk wire by net, before and after the detailed route of the other nets"
-puts $channel "(wire length in um on each layer, centre lines, and via count)\n"
-set differ 0
-foreach net $trunk_nets {
-  set name [$net getName]
-  foreach label {before after} table [list $trunk_before $trunk_after] {
-    lassign [dict get $table $name] lengths vias
-    set text [join [lmap layer [lsort [dict keys $lengths]] {
-      format "%s %.3f" $layer [expr {double([dict get $lengths $layer]) / [$block getDbUnitsPerMicron]}]}] ", "]
-    puts $channel [format "%-40s %-6s %s; %d vias" $name $label $text $vias]
+  # Trunk wire by net: length on each layer and vias, before and after the
+  # other nets are routed
+  proc trunk_table {nets} {
+    set table [dict create]
+    foreach net $nets {
+      set lengths [dict create]
+      set vias 0
+      foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "wire"} {
+          lassign $shape - layer x0 y0 x1 y1
+          set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+          dict incr lengths $layer [expr {max($x1 - $x0, $y1 - $y0) - $width}]
+        } else {
+          incr vias
+        }
+      }
+      dict set table [$net getName] [list $lengths $vias]
+    }
+    return $table
   }
-  if {[dict get $trunk_before $name] ne [dict get $trunk_after $name]} {
-    incr differ
+  set trunk_before [trunk_table $trunk_nets]
+
+  # Detailed route, trunk held
+  set held [hold_nets $trunk_nets $trunk_routes]
+  detailed_route -output_drc $build_dir/5_route_drc.rpt \
+    -save_guide_updates -drc_report_iter_step 10 -verbose 1
+  set changed [release_nets $held]
+  set trunk_after [trunk_table $trunk_nets]
+  set channel [open $build_dir/5_route_trunk.rpt w]
+  puts $channel "Trunk wire by net, before and after the detailed route of the other nets"
+  puts $channel "(wire length in um on each layer, centre lines, and via count)\n"
+  set differ 0
+  foreach net $trunk_nets {
+    set name [$net getName]
+    foreach label {before after} table [list $trunk_before $trunk_after] {
+      lassign [dict get $table $name] lengths vias
+      set text [join [lmap layer [lsort [dict keys $lengths]] {
+        format "%s %.3f" $layer [expr {double([dict get $lengths $layer]) / [$block getDbUnitsPerMicron]}]}] ", "]
+      puts $channel [format "%-40s %-6s %s; %d vias" $name $label $text $vias]
+    }
+    if {[dict get $trunk_before $name] ne [dict get $trunk_after $name]} {
+      incr differ
+    }
   }
-}
-puts $channel "\n[llength $changed] trunk nets whose shapes changed, $differ whose lengths or vias changed"
-close $channel
-utl::info FLW 163 "trunk held through the detailed route: [llength $changed] nets changed ($changed)"
-if {[llength $changed] > 0} {
-  utl::error FLW 164 "the detailed route changed the trunk wiring of [llength $changed] nets"
+  puts $channel "\n[llength $changed] trunk nets whose shapes changed, $differ whose lengths or vias changed"
+  close $channel
+  utl::info FLW 163 "trunk held through the detailed route: [llength $changed] nets changed ($changed)"
+  if {[llength $changed] > 0} {
+    utl::error FLW 164 "the detailed route changed the trunk wiring of [llength $changed] nets"
+  }
+} else {
+  detailed_route -output_drc $build_dir/5_route_drc.rpt \
+    -save_guide_updates -drc_report_iter_step 10 -verbose 1
 }
 
 # Trunk nets below M6
 # The trunk report (tests/trunk_report.py) judges the finished layout. Here
-# the count of trunk nets with wire or vias below M6 beyond pin access.
-proc trunk_nets_below_m6 {nets} {
-  set margin [pin_access_margin]
+# the trunk nets with a via or a wire middle below M6 farther than margin
+# from their pins.
+proc trunk_nets_below_m6 {nets margin} {
   set found {}
   foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
     set zones {}
     foreach term [concat [$net getITerms] [$net getBTerms]] {
       set box [$term getBBox]
@@ -421,9 +536,33 @@ proc trunk_nets_below_m6 {nets} {
   }
   return $found
 }
-set low_nets [trunk_nets_below_m6 $trunk_nets]
-utl::info FLW 88 "[llength $low_nets] trunk nets with a via or a wire middle below M6 beyond pin access:\
-  [lmap net $low_nets {$net getName}]"
+
+# A trunk net cannot shift its M7 wire by one track with a single M6 step,
+# because the two V6 cuts would stand 32 nm apart against a spacing of 34 nm.
+# The router then steps through M5 (M6 to M5 to M6), and a legal jog is never
+# routed again. Without TRUNK_FIRST, nets with such a step farther than 2 um
+# from their pins lose their wires here and are routed again on the clean
+# layout, where in a trial they kept to M6 and M7.
+if {$trunk_first} {
+  set low_nets [trunk_nets_below_m6 $trunk_nets [pin_access_margin]]
+  utl::info FLW 88 "[llength $low_nets] trunk nets with a via or a wire middle below M6 beyond pin access:\
+    [lmap net $low_nets {$net getName}]"
+} else {
+  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set low_nets [trunk_nets_below_m6 [find_trunk_nets] $reach]
+  utl::info FLW 88 "[llength $low_nets] trunk nets with wire below M6 farther than 2 um from a pin: [lmap net $low_nets {$net getName}]"
+  if {[llength $low_nets] > 0} {
+    foreach net $low_nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $build_dir/5_route_drc.rpt \
+      -save_guide_updates -drc_report_iter_step 10 -verbose 1
+    set low_nets [trunk_nets_below_m6 [find_trunk_nets] $reach]
+    if {[llength $low_nets] > 0} {
+      utl::warn FLW 89 "routed again, [llength $low_nets] trunk nets still run below M6: [lmap net $low_nets {$net getName}]"
+    }
+  }
+}
 set violations [detailed_route_num_drvs]
 utl::info FLW 84 "detailed route: $violations violations left, in 5_route_drc.rpt"
 write_db $build_dir/5_route.odb

@@ -39,3 +39,10 @@ FLOORPLAN_OUTPUTS = $(BUILD_DIR)/2_floorplan.odb
 PLACE_DEPS ?= floorplan
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(SDC_FILES) flow/common.tcl flow/place.tcl $(DERIVED_LIBS)
 PLACE_OUTPUTS = $(BUILD_DIR)/3_place.odb
+
+# Clock trunk
+# TRUNK_FIRST=1 wires the trunk on M6 and M7 ahead of every other net and
+# holds it through the detailed route (runs/trunk_access.rst, Fifth attempt).
+# That layout still breaks the M5 minimum area and corner spacing, so the
+# release flow routes the trunk with the other nets under rewritten guides.
+TRUNK_FIRST ?= 0
