@@ -247,8 +247,8 @@ or alone, with the outcomes given in the Gemlik-CT interface (Resets).
    * - ``rst_n``
      - 4 cycles of ``clk``
      - ``clk`` and ``pclk`` running
-     - after the clear pass, 256 ``clk`` cycles, when ``in0_ready``,
-       ``in1_ready`` and ``STATUS.READY`` rise
+     - after the clear pass, when ``in0_ready``, ``in1_ready`` and
+       ``STATUS.READY`` rise (Gemlik-CT interface, Resets)
    * - ``presetn``
      - 4 cycles of ``pclk``
      - ``clk`` and ``pclk`` running
@@ -265,14 +265,7 @@ At power-up the chip should:
 
 Both clocks must run while either reset is low, because the bridge and the
 core finish or abandon their handshake only by seeing each other's signals
-through synchronizers. In the release 1.2 run the sign-off bench saw
-``in0_ready`` rise 258 ``clk`` cycles after the first ``clk`` edge at which
-``rst_n`` was high, in every test on the RTL and in the gate-level
-simulation of the final netlist. Release 1.3 has the same synthesized
-netlist, and its run passed the same bench on the RTL and on its final
-netlist; the cycle count itself was not read from that run. That is the 256 cycles of the clear pass
-and the two synchronizer stages. A release close to a ``clk`` edge can add a
-cycle, since the first synchronizer stage may resolve either way.
+through synchronizers.
 
 Scan
 ----

@@ -234,8 +234,9 @@ stays findable, in a bucket, in the stash or in the displacement engine, until
 it is closed. A SYN is dropped only when its two buckets are full, the
 displacement engine cannot take the displaced entry and all eight stash slots
 are in use. For a set of keys that all share the same two buckets, exactly
-twelve entries fit (four in the buckets and eight in the stash or in flight),
-and the thirteenth SYN is dropped whatever the timing.
+twelve entries fit (four in the buckets and eight in the stash or in flight)
+while no other key has an entry in the stash or in flight, and the thirteenth
+SYN is dropped whatever the timing.
 
 Each SYN gives at most one outcome: success, failure or timeout.
 
@@ -264,14 +265,16 @@ cancelling is tried eight times in all and then skipped until the next pass
 
 While each pass ends within its epoch and nothing is skipped, every entry is
 checked at least once every ``2 * EPOCH`` units, so a stale entry is closed
-before its age exceeds ``TIMEOUT + 2 * EPOCH``. Software must keep
-``TIMEOUT + 2 * EPOCH`` at or below 2,047 so that no age wraps, and record
-timestamps must not step forward by more than ``2,047 - TIMEOUT`` units at
-once. A close record that finds an entry before the sweep has closed it
-closes the entry as usual, stale or not. The order is therefore free between a
-close record and the timeout of an entry whose age lies between ``TIMEOUT``
-and ``TIMEOUT + 2 * EPOCH``: either outcome may occur, never both. An entry
-whose age is below ``TIMEOUT`` at a close record is never timed out.
+before its age exceeds ``TIMEOUT + 2 * EPOCH`` plus the last step of ``now``.
+Software must keep ``TIMEOUT + 2 * EPOCH`` at or below 2,047 so that no age
+wraps, and record timestamps must not step forward by more than
+``2,047 - TIMEOUT`` units at once. ``now`` must also advance by fewer than
+2,048 units during one pass. A close record that finds an entry before the
+sweep has closed it closes the entry as usual, stale or not. The order is
+therefore free between a close record and the timeout of an entry whose age
+lies between ``TIMEOUT`` and ``TIMEOUT + 2 * EPOCH``: either outcome may
+occur, never both. An entry whose age stays below ``TIMEOUT`` at every value
+of ``now`` until a close record finds it is never timed out.
 ``TIMEOUT = 0`` turns timeouts off.
 
 Counters and alarms
@@ -309,14 +312,15 @@ included.
    * - 63:54
      - source bucket
    * - 53:42
-     - ``now`` at the check
+     - ``now`` when the alarm is queued
    * - 41:21
      - success count, saturated to 21 bits
    * - 20:0
      - failure count, saturated to 21 bits
 
 Alarms wait in a four-entry queue for ``alarm_ready``. An alarm that finds the
-queue full is dropped and counted in ``STAT_ALARM_DROPS``. Holding
+queue full is dropped and counted in ``STAT_ALARM_DROPS``. The queue is full
+while four records wait, even in the cycle in which the head is taken. Holding
 ``alarm_ready`` low never stalls ingress or the counters.
 
 Requests that meet
@@ -358,7 +362,8 @@ Registers
 
 All registers are 32 bits wide, live on ``clk`` and are reached over APB.
 Unused bits read as 0. Statistics counters saturate at 0xFFFFFFFF and are
-cleared by any write.
+cleared by any write. An increment that meets a clearing write counts after
+the clear.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +493,7 @@ cleared by any write.
      - ``STAT_SWEEP_SKIPS``
      - RW1C
      - 0
-     - bucket visits skipped after eight cancels
+     - bucket visits and stash checks skipped after eight cancels
    * - 0x0B8
      - ``STAT_ALARMS``
      - RW1C
@@ -502,12 +507,13 @@ cleared by any write.
 
 RW1C here means that a write of any value clears the counter. A write to a
 read-only register is ignored. An access to any other address is answered
-with ``pslverr``, and a write there has no effect. ``prdata`` is 0 on every
-access answered with ``pslverr``. The stash count in ``STATUS`` includes a
-slot reserved for the displacement engine.
+with ``pslverr`` after one wait state and does not reach the core. ``prdata``
+is 0 on every access answered with ``pslverr``. The stash count in ``STATUS``
+includes a slot reserved for the displacement engine.
 
 The configuration registers may be written at any time. A new ``TIMEOUT``
-applies from the next check, and a new ``EPOCH`` from the next pass.
+applies from the next check, and a new ``EPOCH`` from the next decision, to
+start a pass or to count the one under way late.
 
 Indirect counter access. A read of ``CNT_SUCCESS`` or ``CNT_FAILURE`` reads
 that count of source ``CNT_SOURCE`` from the counter memory, and a write sets
@@ -526,9 +532,10 @@ Every access has at least one wait state. A write completes with ``pready``
 high once the core has applied it, and a read once the data is back.
 
 While the core is in reset or in its clear pass (``STATUS.READY`` low), an
-access is answered at once with ``pslverr`` and has no effect. The bridge
-learns the core's state through a synchronizer, so an access that starts
-within a few ``pclk`` cycles of a change may be answered either way.
+access is answered with ``pslverr`` after one wait state. It does not reach
+the core and has no effect. The bridge learns the core's state through a
+synchronizer, so an access that starts within a few ``pclk`` cycles of a
+change may be answered either way.
 
 Resets
 ------
@@ -552,14 +559,17 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage reset
 synchronizer. Both clocks must run while either reset is low, because the
 bridge and the core finish or abandon their handshake only by seeing each
-other's signals through synchronizers.
+other's signals through synchronizers. Outside reset either clock may stop,
+and an access in flight then waits until both run.
 
 While ``rst_n`` is low and through the clear pass, ``in0_ready``,
-``in1_ready`` and ``alarm_valid`` are low and ``STATUS.READY`` reads 0. The
-first record can be accepted in the cycle after ``in0_ready`` rises. While
-``presetn`` is low, ``pready`` and ``pslverr`` are low and the bus is
-ignored. An access may start in the first ``pclk`` cycle after ``presetn``
-rises.
+``in1_ready`` and ``alarm_valid`` are low and ``STATUS.READY`` reads 0.
+``in0_ready`` and ``in1_ready`` are first sampled high at the 258th ``clk``
+edge after the first edge that samples ``rst_n`` high, or one edge later when
+the release is close to an edge. The first record can be accepted in the
+cycle after ``in0_ready`` rises. While ``presetn`` is low, ``pready`` and
+``pslverr`` are low and the bus is ignored. An access may start in the first
+``pclk`` cycle after ``presetn`` rises.
 
 A reset of one domain alone:
 
