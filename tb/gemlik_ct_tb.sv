@@ -201,6 +201,9 @@ module gemlik_ct_tb;
   logic burst_close_enable = 1'b0;
   logic [127:0] burst_close_keys[$];
   logic burst_close_from_low[$];
+  logic taken_watch_on = 1'b0;
+  logic [159:0] taken_watch_record = '0;
+  longint taken_watch_cycle = -1;
 
   function automatic void record_accepted(input int lane, input logic [159:0] record);
     accepted[lane]++;
@@ -214,6 +217,10 @@ module gemlik_ct_tb;
     if (watch_on && record == watch_record) begin
       push_record(1 - lane, watch_close);
       watch_on = 1'b0;
+    end
+    if (taken_watch_on && record == taken_watch_record) begin
+      taken_watch_cycle = cycle;
+      taken_watch_on = 1'b0;
     end
     if (burst_close_enable && lane == 0 && record[159:144] == TYPE_SYN) begin
       hashes_t h = hash_record(record);
@@ -2193,129 +2200,184 @@ module gemlik_ct_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Held move into the reserved stash slot
+  // Park of the entry in flight
 
+  localparam int MAX_CHAIN = 8;
   localparam int STALL_RECORDS = 8000;
   localparam int STALL_RELEASE_LIMIT = 600;
 
-  logic stall_polling = 1'b0;
-  longint stall_poll_start[$];
-  longint stall_poll_end[$];
-  logic stall_poll_chain[$];
+  // Cycles from taking the SYN that starts a chain to STATUS.CHAIN low, whatever records arrive. The SYN
+  // issues within two frames and decides in T3 one frame later, the operation under way then ends within
+  // three frames, the MAX_CHAIN steps and the park issue three frames apart, and STATUS is registered.
+  localparam int PARK_BOUND = 3 * (2 + 1 + 3 + 3 * (MAX_CHAIN + 1)) + 1;
 
-  task automatic stall_poller();
-    logic [31:0] status;
-    longint started;
-    while (stall_polling) begin
-      started = cycle;
-      reg_read(REG_STATUS, status);
-      stall_poll_start.push_back(started);
-      stall_poll_end.push_back(cycle);
-      stall_poll_chain.push_back(status[1]);
-      wait_cycles(200);
-    end
-  endtask
+  logic [127:0] group_keys[$];
+  logic group_from_low[$];
 
-  // Five keys of one pair start a chain that bounces MAX_CHAIN times. Records of another type on the
-  // same pair at the rated load then touch the entry in flight in every frame, so its move into the
-  // reserved slot is cancelled for as long as they last, and the sweep waits behind it.
-  task automatic test_park_stall();
-    logic [127:0] group_keys[$];
-    logic group_from_low[$];
-    logic [31:0] drops_before, drops_after, passes_before, passes_after, stash, status, value;
-    longint stream_start, stream_end, released, last_held;
+  // Keys of one group of the key file
+  task automatic load_group(input int group);
     int key_count = 0;
-    int held_polls;
-
-    context_name = "held move";
-    core_reset();
     for (int i = 0; i < KEYS_MAX; i++) key_lines[i] = '0;
     $readmemh("tests/cases/keys.hex", key_lines);
     while (key_count < KEYS_MAX && key_lines[key_count] != 0) key_count++;
+    group_keys.delete();
+    group_from_low.delete();
     for (int j = 0; j < key_count; j++) begin
-      if (key_lines[j][167:160] == 8'd1) begin
+      if (key_lines[j][167:160] == 8'(group)) begin
         group_keys.push_back(key_lines[j][127:0]);
         group_from_low.push_back(key_lines[j][168]);
       end
     end
+  endtask
+
+  function automatic logic [159:0] group_record(input int index, input logic [15:0] kind, input logic [15:0] ts);
+    logic from_initiator = kind == TYPE_SYN || kind == TYPE_ICMP || kind == TYPE_OTHER;
+    return make_record(kind, group_keys[index], from_initiator ? group_from_low[index] : !group_from_low[index], ts);
+  endfunction
+
+  // STATUS read by a process of its own, with a gap between reads
+  logic status_polling = 1'b0;
+  logic status_poller_done = 1'b1;
+  int status_poll_gap = 200;
+  longint status_poll_start[$];
+  longint status_poll_end[$];
+  logic [31:0] status_poll_value[$];
+
+  task automatic status_poller();
+    logic [31:0] status;
+    longint started;
+    while (status_polling) begin
+      started = cycle;
+      reg_read(REG_STATUS, status);
+      status_poll_start.push_back(started);
+      status_poll_end.push_back(cycle);
+      status_poll_value.push_back(status);
+
+      // Back to back still leaves the bus free at one pclk edge, where an access of the test takes it first
+      if (status_poll_gap > 0) wait_cycles(status_poll_gap);
+      @(posedge pclk);
+      #(APB_SKEW / 2.0);
+    end
+    status_poller_done = 1'b1;
+  endtask
+
+  task automatic start_status_polls(input int gap);
+    status_poll_start.delete();
+    status_poll_end.delete();
+    status_poll_value.delete();
+    status_poll_gap = gap;
+    status_polling = 1'b1;
+    status_poller_done = 1'b0;
+    fork
+      status_poller();
+    join_none
+  endtask
+
+  task automatic stop_status_polls();
+    status_polling = 1'b0;
+    wait (status_poller_done);
+  endtask
+
+  // Five keys of one pair start a chain that bounces MAX_CHAIN times. Records of another type on the
+  // same pair at the rated load then touch the entry in flight in every frame, so every chain step is
+  // cancelled. The park that follows has no bucket, so it completes at once and the sweep goes on.
+  task automatic test_park_stall();
+    logic [31:0] drops_before, drops_after, passes_before, passes_after, stash, status, value;
+    logic [159:0] fifth;
+    longint stream_start, stream_end, chain_taken, last_chain, released;
+    int stream_polls, held_polls;
+
+    context_name = "park under load";
+    core_reset();
+    load_group(1);
     if (group_keys.size() != 5) begin
       fail($sformatf("tests/cases/keys.hex holds %0d keys in group 1, expected 5", group_keys.size()));
       return;
     end
     reg_write(REG_TIMEOUT, 32'd0);
     reg_write(REG_EPOCH, 32'd0);
-    for (int j = 0; j < 4; j++) push_record(0, make_record(TYPE_SYN, group_keys[j], group_from_low[j], 16'h0010));
+    for (int j = 0; j < 4; j++) push_record(0, group_record(j, TYPE_SYN, 16'h0010));
     settle(300);
-    wait_sweep_passes_any("passes before the stall");
+    wait_sweep_passes_any("passes before the stream");
     reg_read(STAT_BG_DROPS, drops_before);
 
-    // The fifth SYN, then the stream at one record every three cycles
+    // The fifth SYN, then the stream at one record every three cycles, with STATUS read back to back
+    start_status_polls(0);
+    reg_read(STAT_SWEEP_PASSES, passes_before);
+    fifth = group_record(4, TYPE_SYN, 16'h0010);
+    taken_watch_record = fifth;
+    taken_watch_cycle = -1;
+    taken_watch_on = 1'b1;
     paced_interval = 3;
-    pace_record(0, make_record(TYPE_SYN, group_keys[4], group_from_low[4], 16'h0010));
+    pace_record(0, fifth);
     for (int i = 0; i < STALL_RECORDS; i++)
       pace_record(1 - i % 2, make_record(TYPE_OTHER, group_keys[i % 5], 1'b1, 16'h0010));
     stream_start = cycle;
     ready_must_hold = 1'b1;
-    wait_cycles(3000);
-    reg_read(STAT_SWEEP_PASSES, passes_before);
-    stall_poll_start.delete();
-    stall_poll_end.delete();
-    stall_poll_chain.delete();
-    stall_polling = 1'b1;
-    fork
-      stall_poller();
-    join_none
-    wait_paced("stall stream");
+    wait_paced("park stream");
     stream_end = last_accept_cycle;
     reg_read(STAT_SWEEP_PASSES, passes_after);
     ready_must_hold = 1'b0;
     wait_cycles(STALL_RELEASE_LIMIT);
-    stall_polling = 1'b0;
+    stop_status_polls();
     wait_cycles(400);
-
-    // Measurements: every poll that ended inside the stream saw the entry in flight, and the first poll
-    // that started after it did not
     reg_read(STAT_BG_DROPS, drops_after);
     reg_read(STAT_CHAIN_STASH, stash);
     reg_read(REG_STATUS, status);
+
+    // Every read from PARK_BOUND cycles after the fifth SYN on shows the move done
+    chain_taken = taken_watch_cycle;
+    if (chain_taken < 0) begin
+      fail("the fifth SYN was never taken");
+      chain_taken = stream_start;
+    end
+    stream_polls = 0;
     held_polls = 0;
-    last_held = stream_start;
+    last_chain = -1;
     released = -1;
-    foreach (stall_poll_chain[i]) begin
-      if (stall_poll_end[i] <= stream_end) begin
-        if (stall_poll_chain[i]) begin
+    foreach (status_poll_value[i]) begin
+      value = status_poll_value[i];
+      if (value[1] && value[11:8] == 4'd0)
+        fail($sformatf("STATUS %08h at cycle %0d: CHAIN without its reserved stash slot", value, status_poll_end[i]));
+      if (status_poll_start[i] >= chain_taken + PARK_BOUND) begin
+        if (status_poll_end[i] <= stream_end) stream_polls++;
+        if (value !== 32'h101) begin
+          if (held_polls == 0)
+            fail($sformatf("STATUS %08h read from cycle %0d, %0d cycles after the chain started, expected 00000101 (move done, one stash entry)",
+                           value, status_poll_start[i], status_poll_start[i] - chain_taken));
           held_polls++;
-          last_held = stall_poll_end[i];
-        end else begin
-          fail($sformatf("the entry in flight was moved during the stream: STATUS.CHAIN low at cycle %0d, %0d cycles in",
-                         stall_poll_end[i], stall_poll_end[i] - stream_start));
         end
-      end else if (stall_poll_start[i] > stream_end && released < 0) begin
-        if (stall_poll_chain[i])
-          fail($sformatf("STATUS.CHAIN still high %0d cycles after the stream", stall_poll_start[i] - stream_end));
-        else
-          released = stall_poll_start[i] - stream_end;
+      end
+      if (value[1]) last_chain = status_poll_end[i] - chain_taken;
+      if (status_poll_start[i] > stream_end && released < 0) begin
+        if (value[1]) fail($sformatf("STATUS.CHAIN still high %0d cycles after the stream", status_poll_start[i] - stream_end));
+        else released = status_poll_start[i] - stream_end;
       end
     end
-    note($sformatf("%0d records over %0d cycles: STATUS.CHAIN high in all %0d polls inside the stream, the last %0d cycles after it started",
-                   STALL_RECORDS, stream_end - stream_start, held_polls, last_held - stream_start));
-    note($sformatf("background drops %0d, sweep passes %0d before and %0d after the stream's last %0d cycles, move done at most %0d cycles after the stream",
-                   drops_after - drops_before, passes_before, passes_after, stream_end - stream_start - 3000, released));
-    $display("FIGURE held_move_cycles %0d", last_held - stream_start);
-    $display("FIGURE held_move_drops %0d", drops_after - drops_before);
-    if (held_polls < 10) fail($sformatf("only %0d polls inside the stream", held_polls));
-    if (released < 0) fail("no poll after the stream saw the move done");
-    if (passes_after != passes_before)
-      fail($sformatf("%0d sweep passes completed while the move was held", passes_after - passes_before));
-    if (stash != 32'd1) fail($sformatf("STAT_CHAIN_STASH %0d after the held move, expected 1", stash));
-    if (status[1] || status[11:8] != 4'd1) fail($sformatf("STATUS %08h after the held move, expected one stash entry and no chain", status));
+    note($sformatf("%0d records over %0d cycles: %0d reads inside the stream from %0d cycles after the fifth SYN on, the last read with CHAIN high ended %0d cycles after it",
+                   STALL_RECORDS, stream_end - stream_start, stream_polls, PARK_BOUND, last_chain));
+    if (held_polls > 1) fail($sformatf("%0d reads in all showed the move not done after %0d cycles", held_polls, PARK_BOUND));
+    note($sformatf("background drops %0d, sweep passes %0d before and %0d after the stream",
+                   drops_after - drops_before, passes_before, passes_after));
+    $display("FIGURE park_move_drops %0d", drops_after - drops_before);
+    if (stream_polls < 10) fail($sformatf("only %0d reads inside the stream after the bound", stream_polls));
+    if (released < 0) fail("no read after the stream");
+
+    // Each step is cancelled and counted, and the park, which has no bucket, never is
+    if (drops_after - drops_before != 32'(MAX_CHAIN))
+      fail($sformatf("STAT_BG_DROPS rose by %0d during the stream, expected MAX_CHAIN (%0d) cancelled steps",
+                     drops_after - drops_before, MAX_CHAIN));
+    if (passes_after <= passes_before)
+      fail($sformatf("no sweep pass completed during the stream (%0d before, %0d after)", passes_before, passes_after));
+    if (stash != 32'd1) fail($sformatf("STAT_CHAIN_STASH %0d after the stream, expected 1", stash));
+    if (status[1] || status[11:8] != 4'd1) fail($sformatf("STATUS %08h after the stream, expected one stash entry and no chain", status));
 
     // Every key is still found
-    for (int j = 0; j < 5; j++) push_record(j % 2, make_record(TYPE_SYN_ACK, group_keys[j], !group_from_low[j], 16'h0010));
+    for (int j = 0; j < 5; j++) push_record(j % 2, group_record(j, TYPE_SYN_ACK, 16'h0010));
     settle(300);
     reg_read(STAT_SUCCESS, value);
     if (value != 32'd5) fail($sformatf("STAT_SUCCESS %0d after the closes, expected 5", value));
-    reg_expect(STAT_UNMATCHED, 32'd0, "closes after the held move");
+    reg_expect(STAT_UNMATCHED, 32'd0, "closes after the park");
     context_name = "";
   endtask
 
@@ -2329,6 +2391,343 @@ module gemlik_ct_tb;
       reg_read(STAT_SWEEP_PASSES, value);
     end
     if (value == 0) fail($sformatf("%s: no sweep pass in %0d cycles", what, waited));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // STATUS across the start of chains
+
+  // A read samples STATUS about 20 cycles after psel rises (the request leaves the bridge on the second
+  // pclk edge and crosses two clk stages), and a chain starts about 10 cycles after its SYN is taken. The
+  // fifth SYN of each chain therefore goes in 4 to 15 cycles after psel rises, so that across the chains
+  // the reads sample every cycle around the start of a chain.
+  localparam int STATUS_CHAINS = 120;
+  localparam int STATUS_OFFSET_FIRST = 4;
+  localparam int STATUS_OFFSETS = 12;
+
+  // Chains one after another on one pair, with STATUS read back to back. Only one key at a time is ever
+  // in flight or in the stash.
+  task automatic test_status_chain();
+    logic [31:0] value;
+    int chain_reads = 0;
+    int parked_reads = 0;
+
+    context_name = "STATUS at chain start";
+    core_reset();
+    load_group(1);
+    if (group_keys.size() != 5) begin
+      fail($sformatf("tests/cases/keys.hex holds %0d keys in group 1, expected 5", group_keys.size()));
+      return;
+    end
+    reg_write(REG_TIMEOUT, 32'd0);
+    reg_write(REG_EPOCH, 32'd2047);
+    start_status_polls(0);
+    for (int chain = 0; chain < STATUS_CHAINS; chain++) begin
+      for (int j = 0; j < 4; j++) push_record(0, group_record(j, TYPE_SYN, 16'h0010));
+      wait_lanes_empty(1000, "pair");
+      wait_cycles(12);
+      @(posedge psel);
+      wait_cycles(STATUS_OFFSET_FIRST + chain % STATUS_OFFSETS);
+      push_record(0, group_record(4, TYPE_SYN, 16'h0010));
+      wait_cycles(PARK_BOUND + 30);
+      for (int j = 0; j < 5; j++) push_record(1, group_record(j, TYPE_SYN_ACK, 16'h0010));
+      wait_lanes_empty(1000, "closes");
+      wait_cycles(30);
+    end
+    stop_status_polls();
+    settle(100);
+
+    // Reads show no stash entry, the reserved slot of a chain, or the entry parked after it
+    foreach (status_poll_value[i]) begin
+      value = status_poll_value[i];
+      if (value[1]) chain_reads++;
+      if (value == 32'h101) parked_reads++;
+      if (value[1] && value[11:8] == 4'd0)
+        fail($sformatf("STATUS %08h read from cycle %0d: CHAIN without its reserved stash slot", value, status_poll_start[i]));
+      else if (value != 32'h001 && value != 32'h101 && value != 32'h103)
+        fail($sformatf("STATUS %08h read from cycle %0d, expected 00000001, 00000101 or 00000103 with one key at most in flight or in the stash",
+                       value, status_poll_start[i]));
+    end
+    note($sformatf("%0d chains, %0d STATUS reads: %0d with CHAIN high, %0d with the entry parked", STATUS_CHAINS,
+                   status_poll_value.size(), chain_reads, parked_reads));
+    if (chain_reads == 0) fail("no read saw a chain");
+    reg_expect(STAT_CHAIN_STASH, 32'(STATUS_CHAINS), "chains");
+    reg_expect(STAT_SYN_NEW, 32'(5 * STATUS_CHAINS), "chains");
+    reg_expect(STAT_SUCCESS, 32'(5 * STATUS_CHAINS), "chains");
+    reg_expect(STAT_UNMATCHED, 32'd0, "chains");
+    reg_expect(STAT_OVERFLOW, 32'd0, "chains");
+    context_name = "";
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Records on the entry in flight while it is parked
+
+  localparam int RACE_FIRST = 22;
+  localparam int RACE_LAST = 32;
+  localparam int RACE_RECORDS = 34;
+  localparam int RACE_TIMEOUT = 8;
+  localparam int RACE_STATS = 6;
+  localparam logic [11:0] RACE_STAT_ADDR[RACE_STATS] = '{STAT_SUCCESS, STAT_TIMEOUT, STAT_UNMATCHED, STAT_CHAIN_STASH,
+                                                         STAT_SYN_NEW, STAT_SYN_REFRESH};
+
+  typedef enum int {
+    RACE_CLOSE_STALE,
+    RACE_REFRESH_STALE,
+    RACE_CLOSE_YOUNG
+  } race_t;
+
+  int race_number = 0;
+  logic [31:0] race_stats [RACE_STATS];
+
+  // A, the oldest of the pair, is sent into the engine by the fifth SYN and records of another type on the
+  // pair in every frame cancel each chain step. The record under test, a close or a refresh of A, takes
+  // the place of one of them at the given position of the stream.
+  task automatic race_trial(input race_t kind, input int position, output logic [31:0] delta [RACE_STATS]);
+    int unit = 100 + 32 * race_number;
+    logic [15:0] old_ts = 16'(unit << 4);
+    logic [15:0] new_ts = 16'((unit + 20) << 4);
+    logic [15:0] late_ts = 16'((unit + 20 + RACE_TIMEOUT - 1) << 4);
+    logic [31:0] value;
+
+    race_number++;
+    for (int j = 0; j < 4; j++) push_record(0, group_record(j, TYPE_SYN, old_ts));
+    for (int j = 1; j < 4; j++) push_record(0, group_record(j, TYPE_SYN, new_ts));
+    wait_lanes_empty(1000, "pair");
+    wait_cycles(30);
+
+    // Every trial starts in the same frame phase
+    while (cycle % 3 != 0) @(posedge clk);
+    paced_interval = 3;
+    pace_record(1, group_record(4, TYPE_SYN, new_ts));
+    for (int p = 1; p <= RACE_RECORDS; p++) begin
+      if (p == position)
+        pace_record(1, group_record(0, kind == RACE_REFRESH_STALE ? TYPE_SYN : TYPE_SYN_ACK, new_ts));
+      else
+        pace_record(1, group_record(1 + p % 4, TYPE_OTHER, new_ts));
+    end
+    wait_paced("race stream");
+    wait_cycles(PARK_BOUND + 30);
+
+    // One unit short of the timeout for the stream's stamp, then a close for every key. A close of A
+    // after the close under test must find nothing.
+    push_record(0, group_record(1, TYPE_OTHER, late_ts));
+    wait_lanes_empty(1000, "late record");
+    wait_cycles(90);
+    for (int j = 0; j < 5; j++) push_record(0, group_record(j, TYPE_SYN_ACK, late_ts));
+    wait_lanes_empty(1000, "closes");
+    wait_cycles(60);
+    reg_expect(REG_STATUS, 32'h1, "after the closes, nothing in flight or in the stash");
+    for (int s = 0; s < RACE_STATS; s++) begin
+      reg_read(RACE_STAT_ADDR[s], value);
+      delta[s] = value - race_stats[s];
+      race_stats[s] = value;
+    end
+  endtask
+
+  // The last position at which the record under test is settled against the entry in flight
+  function automatic int race_edge(input logic settled [RACE_LAST + 1], input string what);
+    int edge_position = -1;
+    for (int k = RACE_FIRST; k <= RACE_LAST; k++) begin
+      if (settled[k] && edge_position != k - 1 && k != RACE_FIRST)
+        fail($sformatf("%s: settled against the entry at position %0d but not at %0d", what, k, k - 1));
+      if (settled[k]) edge_position = k;
+    end
+    if (edge_position < RACE_FIRST || edge_position >= RACE_LAST)
+      fail($sformatf("%s: no change between positions %0d and %0d (last settled %0d), so no record met the park",
+                     what, RACE_FIRST, RACE_LAST, edge_position));
+    return edge_position;
+  endfunction
+
+  // Records of frame f_p + 1, the last whose T3 falls inside a park issued in frame f_p, are settled
+  // against the entry, and the record of frame f_p + 2, compared in the cycle in which the park commits,
+  // against the stash slot. With one record per frame, the last position at which a close of a stale A
+  // still finds it is therefore a close that met the park, and the same position must also be the last at
+  // which a refresh keeps A and at which a close of a young A ends the chain before it is stored.
+  task automatic test_park_races();
+    logic [31:0] delta [RACE_STATS];
+    logic settled_close [RACE_LAST + 1];
+    logic settled_refresh [RACE_LAST + 1];
+    logic settled_young [RACE_LAST + 1];
+    int edge_close, edge_refresh, edge_young;
+
+    context_name = "park races";
+    load_group(1);
+    if (group_keys.size() != 5) begin
+      fail($sformatf("tests/cases/keys.hex holds %0d keys in group 1, expected 5", group_keys.size()));
+      return;
+    end
+
+    // The sweep stays idle once its first pass is over, because now stays below EPOCH
+    wait_sweep_passes_any("first pass");
+    reg_write(REG_EPOCH, 32'd2047);
+    for (int s = 0; s < RACE_STATS; s++) reg_read(RACE_STAT_ADDR[s], race_stats[s]);
+    foreach (settled_close[k]) begin
+      settled_close[k] = 1'b0;
+      settled_refresh[k] = 1'b0;
+      settled_young[k] = 1'b0;
+    end
+
+    // A stale A closed: the close and the park's timeout, exactly one of them
+    reg_write(REG_TIMEOUT, 32'(RACE_TIMEOUT));
+    for (int k = RACE_FIRST; k <= RACE_LAST; k++) begin
+      context_name = $sformatf("park races, close of a stale entry at %0d", k);
+      race_trial(RACE_CLOSE_STALE, k, delta);
+      settled_close[k] = delta[0] == 32'd5;
+      if (delta[0] + delta[1] != 32'd5 || delta[1] > 32'd1 || delta[2] != delta[1] + 32'd1 || delta[3] != 32'd0)
+        fail($sformatf("SUCCESS +%0d TIMEOUT +%0d UNMATCHED +%0d CHAIN_STASH +%0d, expected one outcome for the entry",
+                       delta[0], delta[1], delta[2], delta[3]));
+    end
+
+    // A stale A refreshed: a refresh that finds A keeps it with the new stamp
+    for (int k = RACE_FIRST; k <= RACE_LAST; k++) begin
+      context_name = $sformatf("park races, refresh of a stale entry at %0d", k);
+      race_trial(RACE_REFRESH_STALE, k, delta);
+      settled_refresh[k] = delta[5] == 32'd4;
+      if (delta[0] != 32'd5 || delta[2] != 32'd0)
+        fail($sformatf("SUCCESS +%0d UNMATCHED +%0d, expected every key found with the stream's stamp", delta[0], delta[2]));
+      if (settled_refresh[k] && (delta[1] != 32'd0 || delta[4] != 32'd5))
+        fail($sformatf("TIMEOUT +%0d SYN_NEW +%0d after the refresh found the entry, expected no timeout", delta[1], delta[4]));
+      if (!settled_refresh[k] && (delta[1] != 32'd1 || delta[4] != 32'd6 || delta[5] != 32'd3))
+        fail($sformatf("TIMEOUT +%0d SYN_NEW +%0d SYN_REFRESH +%0d, expected the refresh to find the entry or its timeout before it",
+                       delta[1], delta[4], delta[5]));
+    end
+
+    // A young A closed: found in the engine, during the park or in the slot the park filled
+    reg_write(REG_TIMEOUT, 32'd0);
+    for (int k = RACE_FIRST; k <= RACE_LAST; k++) begin
+      context_name = $sformatf("park races, close of a young entry at %0d", k);
+      race_trial(RACE_CLOSE_YOUNG, k, delta);
+      settled_young[k] = delta[3] == 32'd0;
+      if (delta[0] != 32'd5 || delta[1] != 32'd0 || delta[2] != 32'd1 || delta[3] > 32'd1)
+        fail($sformatf("SUCCESS +%0d TIMEOUT +%0d UNMATCHED +%0d CHAIN_STASH +%0d, expected the close to find the entry once",
+                       delta[0], delta[1], delta[2], delta[3]));
+    end
+
+    context_name = "park races";
+    edge_close = race_edge(settled_close, "close of a stale entry");
+    edge_refresh = race_edge(settled_refresh, "refresh of a stale entry");
+    edge_young = race_edge(settled_young, "close of a young entry");
+    note($sformatf("last position settled against the entry in flight: close %0d, refresh %0d, young close %0d",
+                   edge_close, edge_refresh, edge_young));
+    if (edge_refresh != edge_close || edge_young != edge_close)
+      fail($sformatf("positions %0d, %0d and %0d should all be the frame before the park commits", edge_close,
+                     edge_refresh, edge_young));
+    context_name = "";
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Timeout beside refreshes of the entry in flight
+
+  localparam int LONE_TIMEOUT = 60;
+  localparam int LONE_EPOCH = 960;
+  localparam int LONE_UNIT_CYCLES = 20;
+  localparam int LONE_GAP = 12;
+  localparam int LONE_IDLE = 19000;
+
+  logic refresh_on = 1'b0;
+  int refresh_count = 0;
+  longint unit_base = 0;
+
+  function automatic int unit_now();
+    return int'((cycle - unit_base) / LONE_UNIT_CYCLES) % 4096;
+  endfunction
+
+  task automatic refresh_stream();
+    int index = 0;
+    while (refresh_on) begin
+      push_record(1, group_record(index, TYPE_SYN, 16'(unit_now() << 4)));
+      refresh_count++;
+      index = (index + 1) % 5;
+      wait_cycles(LONE_GAP);
+    end
+  endtask
+
+  // A key alone on its buckets goes stale while refreshes of the five keys of one pair, one record in
+  // four frames, keep cancelling the steps of the chain that the fifth of them started. The park then
+  // runs regardless, and the sweep must close the lone key within TIMEOUT + 2 * EPOCH plus the last step
+  // of now, which is one unit here.
+  task automatic test_lone_timeout();
+    logic [127:0] lone_key;
+    logic lone_from_low;
+    logic [31:0] passes_start, passes, timeouts, late, success, failure;
+    int lone_unit, age, closed_age, lone_line;
+    int bound = LONE_TIMEOUT + 2 * LONE_EPOCH + 1;
+
+    context_name = "timeout beside a chain";
+    core_reset();
+    unit_base = cycle;
+    load_group(1);
+    if (group_keys.size() != 5) begin
+      fail($sformatf("tests/cases/keys.hex holds %0d keys in group 1, expected 5", group_keys.size()));
+      return;
+    end
+
+    // The lone key whose way-0 bucket the sweep reaches last
+    lone_line = -1;
+    for (int j = 0; j < KEYS_MAX && key_lines[j] != 0; j++)
+      if (key_lines[j][167:160] == 8'd0 && (lone_line < 0 || key_lines[j][137:128] > key_lines[lone_line][137:128]))
+        lone_line = j;
+    if (lone_line < 0) begin
+      fail("tests/cases/keys.hex holds no key alone on its buckets");
+      return;
+    end
+    lone_key = key_lines[lone_line][127:0];
+    lone_from_low = key_lines[lone_line][168];
+    reg_write(REG_TIMEOUT, 32'(LONE_TIMEOUT));
+    reg_write(REG_EPOCH, 32'(LONE_EPOCH));
+    wait_cycles(LONE_IDLE - int'(cycle - unit_base));
+    reg_expect(STAT_SWEEP_PASSES, 32'd1, "first pass");
+
+    // The lone key, then the pair filled and A sent into the engine
+    lone_unit = unit_now();
+    push_record(0, make_record(TYPE_SYN, lone_key, lone_from_low, 16'(lone_unit << 4)));
+    for (int j = 0; j < 5; j++) push_record(0, group_record(j, TYPE_SYN, 16'(unit_now() << 4)));
+    wait_lanes_empty(1000, "SYNs");
+    reg_read(STAT_SWEEP_PASSES, passes_start);
+
+    // Refreshes until the lone key is closed and a pass has ended, or its age is past the bound
+    refresh_count = 0;
+    refresh_on = 1'b1;
+    fork
+      refresh_stream();
+    join_none
+    closed_age = -1;
+    do begin
+      wait_cycles(300);
+      reg_read(STAT_TIMEOUT, timeouts);
+      age = (unit_now() - lone_unit + 4096) % 4096;
+      if (timeouts != 0 && closed_age < 0) closed_age = age;
+      reg_read(STAT_SWEEP_PASSES, passes);
+    end while (!(closed_age >= 0 && passes > passes_start) && age <= bound + 4);
+    refresh_on = 1'b0;
+    wait_cycles(LONE_GAP);
+    wait_lanes_empty(1000, "refreshes");
+
+    // Closes before the pair goes stale: every key of the pair is found and the lone key is not
+    for (int j = 0; j < 5; j++) push_record(0, group_record(j, TYPE_SYN_ACK, 16'(unit_now() << 4)));
+    push_record(0, make_record(TYPE_SYN_ACK, lone_key, !lone_from_low, 16'(unit_now() << 4)));
+    settle(200);
+    reg_read(STAT_SWEEP_LATE, late);
+    if (closed_age >= 0)
+      note($sformatf("%0d refreshes over %0d units, the lone key closed as a timeout by age %0d units, sweep passes %0d to %0d, %0d late",
+                     refresh_count, age, closed_age, passes_start, passes, late));
+    if (closed_age < 0)
+      fail($sformatf("the lone key was not closed as a timeout by age %0d units, beyond TIMEOUT + 2 * EPOCH + 1 = %0d", age, bound));
+    else if (closed_age > bound)
+      fail($sformatf("the lone key was closed as a timeout only by age %0d units, beyond TIMEOUT + 2 * EPOCH + 1 = %0d",
+                     closed_age, bound));
+    if (passes <= passes_start)
+      fail($sformatf("no sweep pass completed during the refreshes (%0d before, %0d after)", passes_start, passes));
+    reg_expect(STAT_TIMEOUT, 32'd1, "after the refreshes");
+    reg_expect(STAT_SUCCESS, 32'd5, "after the refreshes");
+    reg_expect(STAT_UNMATCHED, 32'd1, "after the refreshes");
+    reg_expect(STAT_SYN_NEW, 32'd6, "after the refreshes");
+    reg_expect(STAT_SYN_REFRESH, 32'(refresh_count), "after the refreshes");
+    reg_expect(STAT_CHAIN_STASH, 32'd1, "after the refreshes");
+    counter_read(key_source(lone_key, lone_from_low), success, failure);
+    if (success != 0 || failure != 1)
+      fail($sformatf("lone key's source %0d counts %0d and %0d, expected one failure", key_source(lone_key, lone_from_low),
+                     success, failure));
+    context_name = "";
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2755,6 +3154,9 @@ module gemlik_ct_tb;
     wait (run_selected == RUN_BURST);
     test_burst();
     test_park_stall();
+    test_status_chain();
+    test_park_races();
+    test_lone_timeout();
     run_done = 1'b1;
   end
 
