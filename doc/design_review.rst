@@ -149,18 +149,15 @@ Faults and weaknesses found by the project
      - The index now advances one cycle earlier.
      - a scratch checker during design, then ``timeout`` and ``random_a``
    * - P2
-     - Events that touch the buckets of the entry in flight in every
-       commit window hold back its move into the reserved stash slot, and
-       the sweep and stash retries wait behind it.
-     - minor
-     - None. The specification (Background work) sets no bound on it. It
-       needs records on the same two buckets in almost every frame at the
-       rated load, which the hash makes unlikely. Listed as open.
-     - ``burst`` (held move). 8,000 records of another type on one pair at
-       the rated load held the move for the whole stream: ``STATUS.CHAIN``
-       was high at every poll inside it, the last 23,840 cycles in, 2,667
-       operations were cancelled and no sweep pass completed. The move was
-       done 38 cycles after the last record.
+     - Records on the buckets of the entry in flight, one in every four
+       frames, cancel every try of its move into the reserved stash slot,
+       and the sweep and stash retries wait behind it, so timeouts stop for
+       the whole block while they last.
+     - serious
+     - The move (the park) touches no bucket, so no event cancels it. A
+       close or refresh of the entry during the park and an event compared
+       as it commits are settled against it (Background work).
+     - ``burst`` (park under load, park races, timeout beside a chain)
    * - P3
      - A request from the bridge still high when ``rst_n`` is released
        would be taken as a new access.
@@ -183,9 +180,16 @@ Faults and weaknesses found by the project
        requires 0 with ``pslverr``.
      - serious
      - The bridge loads 0 into its read register on a refused access. The
-       outline stays, at 52.01% starting utilization (Floorplan).
+       outline stays (Floorplan).
      - ``reset_apb`` with its reset-edge checks (19 errors before the fix),
        and every refused access of the other runs
+   * - P6
+     - ``STATUS.CHAIN`` rose a cycle before the stash count took in the
+       reserved slot, so a read in the first cycle of a chain returned
+       ``CHAIN`` with a count of 0.
+     - minor
+     - ``CHAIN`` is registered in the same stage as the count.
+     - ``burst`` (STATUS at chain start)
 
 Review of the clock tree with cloned clock gates
 ------------------------------------------------

@@ -142,7 +142,8 @@ takes place at its commit point, the end of the write cycle ``3f + 7``. The
 operation is cancelled whole if an event issued in frames ``f - 1`` to
 ``f + 2`` touched one of its buckets. An event touches the way-0 bucket at
 ``i0`` and the way-1 bucket at ``i1``. For an operation on an entry, its
-buckets are both buckets of that entry.
+buckets are both buckets of that entry, except for the park (below), which
+has none.
 
 The frame window is exact. Events of frames ``f - 1`` and ``f`` write after
 the operation's read, an event of frame ``f + 1`` writes after the operation's
@@ -151,7 +152,7 @@ writes in cycle ``3f - 1``, before the operation reads, and one of frame
 ``f + 3`` reads in cycle ``3f + 9``, after the write. An event for an entry
 that a background operation is moving always reads the operation's target
 bucket, which is one of the entry's two buckets, so such an event always
-cancels the step that would have stored that entry.
+cancels the chain step or stash retry that would have stored that entry.
 
 An operation that finds nothing to change (no bucket write, no outcome, no
 stash or in-flight change) ends without a commit and cannot be cancelled.
@@ -159,12 +160,19 @@ Any other is cancelled whole by a touching event and counted in
 ``STAT_BG_DROPS``. A cancelled chain step counts as a step, a cancelled sweep
 visit is tried again (eight tries in all), and a cancelled stash retry waits
 for its next turn. After ``MAX_CHAIN`` steps the move of the entry in flight
-into its reserved stash slot is an operation of its own, which reads no
-bucket, is age-checked and can be cancelled like any other. Events that keep
-touching the buckets of the entry in flight can hold that move back, and the
-sweep and retries wait behind it, since chain work has priority. At the rated
-load with random keys this needs the same two buckets in almost every frame,
-which the hash makes unlikely, and no rule bounds it.
+into its reserved stash slot, the park, is an operation of its own. It reads
+and writes no bucket, so no event cancels it, and an entry leaves the engine
+after at most ``MAX_CHAIN + 1`` operations whatever records arrive. The sweep
+and the stash retries, which wait while an entry is in flight, are held back
+no longer than that.
+
+The park checks the entry's age like any other move, and events on the entry
+itself are settled against it. A close record that claims the entry while
+the park runs ends the chain, its outcome is the entry's only one, and the
+park then changes nothing. A refresh while the park runs gives the entry its
+new stamp, and the park stores it whatever the age check of the older stamp
+found. An event compared in T1 in the cycle in which the park commits is
+matched against the stash slot, where its claim finds the entry.
 
 Chain step. The entry in flight, ``E``, is moved towards its other bucket. If
 ``E`` is stale it is closed as a timeout and the chain ends. Otherwise, if the
@@ -194,7 +202,9 @@ are free, two for its own outcomes and three for the event outcomes that can
 be pushed before its commit point.
 
 A pass takes 2,048 visits of two or three frames each, 12,300 to 18,400 cycles
-before chain steps and retries, so 11 to 17 us at 1,120 ps.
+before chain steps and retries, so 11 to 17 us at 1,120 ps. A stash entry that
+cannot move is retried before every visit, two frames each time, which
+stretches a pass to 24,600 to 30,700 cycles (28 to 34 us).
 
 Counters and alarms
 -------------------
@@ -426,10 +436,11 @@ and 4,335 sites (234.09 um), or 52.00% at 1.398:1. The die adds a 2.16 um
 margin all round, so it is 238.41 x 171.72 um (40,940 um2). The outline is
 fixed in ``flow/floorplan.tcl``. A later RTL change needs a reason from a
 report, a review or a failing test, and keeps the outline. The floorplan
-stops when a netlist fills it to more than 0.1 point away from 52%. The one
-change since the freeze, zero read data with ``pslverr`` in the APB bridge
-(a failing reset test found it), added 3.0 um2 of cells, so the block starts
-at 52.01%.
+stops when a netlist fills it to more than 0.1 point away from 52%. Two
+changes have been made since the freeze, each for failing tests: zero read
+data with ``pslverr`` in the APB bridge (3.0 um2 of cells), and the park and
+the ``STATUS`` stage in the displacement engine (4.0 um2). The block starts
+at 52.02%.
 
 All ten macros stand in one band along the south edge, 84 um tall. Every
 signal pin of the macro is on its left edge, so the macros are paired face
