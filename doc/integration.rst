@@ -10,7 +10,17 @@ closed at 1,120 ps (892.86 MHz) at the aged slow corner ``SS_EOL``. What the
 ports and registers do is in the Gemlik-CT interface document. These notes
 cover what the chip needs around each instance.
 
-The block is signed off. The figures here come from the release 1.3 run,
+The block is signed off at release 1.5, commit a1f5682 (run record Release
+1.5 run, SIGNOFF PASS with 27 checks passed). Release 1.5 changes the
+displacement engine's RTL (the park into the reserved stash slot and the
+``STATUS`` stage), and with it the netlist, the placement and the views.
+Its abstract (``gemlik_ct.lef``) has the same md5 as release 1.3's, so the
+ports, pin map and outline are unchanged. Unless a figure names
+release 1.5, the figures in these notes still come from the release 1.3 run
+and have not been read again from release 1.5's, so take release 1.5's
+timing, clock, power and view figures from its run record.
+
+The figures here come from the release 1.3 run,
 one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
 commit 077831e with an empty ``build/``, from synthesis to the workload
 power (run record Release 1.3 run). Sign-off judged the ECO round's database

@@ -308,3 +308,13 @@ whose scripts and RTL the run used.
      - 0 (router); 23 M3.S.6 (sign-off deck)
      - 7,751.6
      - ``release_1_4.rst``
+   * - release 1.5 run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on clean clones of d52829d (layout) and a1f5682 (sign-off, same build)
+     - a1f5682
+     - sign-off, SIGNOFF PASS (27 passed); trunk report FAIL (pending)
+     - +138.3
+     - 0
+     - +7.4 at FF (sign-off)
+     - 0
+     - 0
+     - 7,754.2
+     - ``release_1_5.rst``
