@@ -152,8 +152,14 @@ Figures
      - 0
      - 0
      - route and ECO logs
-The trunk picture is ``runs/images/release_1_5_trunk.png`` (red: below M6
-beyond pin access).
+The worst setup path and the worst hold paths of both modes at ``FF`` are in
+``runs/reports/release_1_5_timing_excerpt.txt`` (cut from sign-off's
+reports), and the trunk report's upper levels and totals in
+``runs/reports/release_1_5_trunk_excerpt.txt``. The trunk picture is
+``runs/images/release_1_5_trunk.png`` (red: below M6 beyond pin access). The
+pictures were drawn with ``flow/pictures.py`` from the build's ``7_eco.odb``
+while ``make signoff`` was still in its own checks, by the commands of
+``make pictures``.
 
 .. image:: images/release_1_5_trunk.png
    :width: 600

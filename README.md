@@ -112,9 +112,9 @@ Release 1.5's figures against the specification:
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
 | hand-off views read back | every view reads, models match the flat timing | the read-back (`make check_views`) and its comparison with the flat timing had not ended on this build when these figures were written; release 1.3's read back within 3.3 ps | not yet judged |
 
-Power from the bench's sustained workload (`make power`, release database
-and sign-off's parasitics) is 46.5 mW at `TT` and 44.2 mW at `SS_EOL`, of
-which 25.4 mW is the ten macros, an estimate from their typical-only view.
+In the release 1.3 run, power from the bench's sustained workload (`make
+power`, release database and sign-off's parasitics) was 46.5 mW at `TT` and 44.2 mW at `SS_EOL`, of
+which 25.4 mW was the ten macros, an estimate from their typical-only view.
 With that activity and 3 mW in every macro, the own IR check read 0.39% on
 VDD and 0.37% on VSS.
 
