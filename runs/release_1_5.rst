@@ -50,9 +50,21 @@ Verdicts
 ``lock`` is not applicable in a clean clone, which has no copy of the
 sign-off limits beside it (``signoff lock`` passes in the working tree), and
 ``record`` wrote the run's figures to ``runs/signoff.csv`` instead of
-comparing them. The own checks' status 1 comes from the trunk report alone,
-which fails as in release 1.3 (below). Every other own check passed and
-every bad input failed its check.
+comparing them. Of the own checks, only the trunk report fails, as in
+release 1.3 (below).
+
+``make signoff`` had not ended when this record was written. Its bad
+inputs run one after another, and the trunk report's is a full detailed
+route of the design with default layers (it ended at 10:45). Those of
+scan shift, four-state, clocks, trunk and figures had failed their checks
+as they must by then; those of IR drop and the views had not yet run. The view read-back, the
+timing reports, the workload power and the buffer report come after them in
+the recipe. The read-back and the timing reports were therefore run beside
+it with the recipe's commands into scratch folders
+(``runs/reports/release_1_5_check_views_summary.txt``): every view reads
+back, the models are within 3.38 ps of the flat timing at all 56 port
+comparisons (5 ps bar), and the views' flat timing equals ``make reports``.
+The workload power and the buffer report of this build are not recorded.
 
 ECO round
 ---------
@@ -173,11 +185,14 @@ Own checks and bad inputs
    FOURSTATE PASS
    clock_checks: PASS func SS_EOL     (and func TT, FF, shift SS_EOL, TT, FF)
    trunk_report: FAIL 311.81 um and 1349 vias below M6 beyond pin access on 181 of 189 nets
+   check_views: PASS                  (models within 3.38 ps of the flat timing at 56 comparisons)
    design_figures: PASS               (SLVT 4.49% of cells, utilization 56.01%)
    ir_drop: PASS                      (VDD 1.64%, VSS 1.64%)
    scan_shift: the check failed on its bad input, as it must
    fourstate: the check failed on its bad input, as it must
    clocks: the check failed on its bad input, as it must
+   trunk: the check failed on its bad input, as it must
+   figures: the check failed on its bad input, as it must
 
 Open and not run
 ----------------

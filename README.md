@@ -110,7 +110,7 @@ Release 1.5's figures against the specification:
 | sustained event rate | at least 297.6 Mpps | 297.62 Mpps (bench) | yes |
 | function: bench, coverage, mutants, gate-level, RTL and netlist equivalence | pass, 90% coverage, mutant bars | all pass (sign-off) | yes |
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
-| hand-off views read back | every view reads, models match the flat timing | the read-back (`make check_views`) and its comparison with the flat timing had not ended on this build when these figures were written; release 1.3's read back within 3.3 ps | not yet judged |
+| hand-off views read back | every view reads, models match the flat timing | every view reads back; the late and early Liberty models are within 3.4 ps of the flat timing at all 56 port comparisons, against a 5 ps bar, and the views' flat timing equals `make reports` (own check, run beside `make signoff` into a scratch folder, `runs/reports/release_1_5_check_views_summary.txt`) | yes |
 
 In the release 1.3 run, power from the bench's sustained workload (`make
 power`, release database and sign-off's parasitics) was 46.5 mW at `TT` and 44.2 mW at `SS_EOL`, of
