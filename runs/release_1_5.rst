@@ -55,16 +55,21 @@ release 1.3 (below).
 
 ``make signoff`` had not ended when this record was written. Its bad
 inputs run one after another, and the trunk report's is a full detailed
-route of the design with default layers (it ended at 10:45). Those of
-scan shift, four-state, clocks, trunk and figures had failed their checks
-as they must by then; those of IR drop and the views had not yet run. The view read-back, the
-timing reports, the workload power and the buffer report come after them in
-the recipe. The read-back and the timing reports were therefore run beside
-it with the recipe's commands into scratch folders
-(``runs/reports/release_1_5_check_views_summary.txt``): every view reads
-back, the models are within 3.38 ps of the flat timing at all 56 port
-comparisons (5 ps bar), and the views' flat timing equals ``make reports``.
-The workload power and the buffer report of this build are not recorded.
+route of the design with default layers. By 10:59 every bad input (scan
+shift, four-state, clocks, trunk, figures, IR drop and views) had failed its
+check as it must, and the recipe's view read-back had passed. The timing
+reports, the views' comparison with them and the workload power come after
+those, so the comparison was also run beside the recipe with its commands
+into scratch folders (``runs/reports/release_1_5_check_views_summary.txt``):
+the models are within 3.38 ps of the flat timing at all 56 port comparisons
+(5 ps bar), and the views' flat timing equals ``make reports``. The workload
+power of this build is not recorded.
+
+Buffers by origin (``make buffer_report``, ``7_eco_buffers.rpt``): slew
+repair during placement 5,461, hold 2,550, routing-stage long wires 1,274
+and slew 1,107, ports 478, clock tree 355, scan enable 297, clock gate
+enables 248, capacitance and fanout 2, other 1 (11,773 buffers), and 4,977
+inverters.
 
 ECO round
 ---------
@@ -193,6 +198,8 @@ Own checks and bad inputs
    clocks: the check failed on its bad input, as it must
    trunk: the check failed on its bad input, as it must
    figures: the check failed on its bad input, as it must
+   ir_drop: the check failed on its bad input, as it must
+   views: the check failed on its bad input, as it must
 
 Open and not run
 ----------------
