@@ -532,10 +532,11 @@ Every access has at least one wait state. A write completes with ``pready``
 high once the core has applied it, and a read once the data is back.
 
 While the core is in reset or in its clear pass (``STATUS.READY`` low), an
-access is answered with ``pslverr`` after one wait state. It does not reach
-the core and has no effect. The bridge learns the core's state through a
-synchronizer, so an access that starts within a few ``pclk`` cycles of a
-change may be answered either way.
+access is answered with ``pslverr`` after one wait state. In the first three
+``pclk`` cycles after ``presetn`` rises, such an access can take up to three
+wait states. It does not reach the core and has no effect. The bridge learns
+the core's state through a synchronizer, so an access that starts within a few
+``pclk`` cycles of a change may be answered either way.
 
 Resets
 ------
