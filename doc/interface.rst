@@ -264,17 +264,24 @@ cancelling is tried eight times in all and then skipped until the next pass
 (``STAT_SWEEP_SKIPS``).
 
 While each pass ends within its epoch and nothing is skipped, every entry is
-checked at least once every ``2 * EPOCH`` units, so a stale entry is closed
-before its age exceeds ``TIMEOUT + 2 * EPOCH`` plus the last step of ``now``.
-Software must keep ``TIMEOUT + 2 * EPOCH`` at or below 2,047 so that no age
-wraps, and record timestamps must not step forward by more than
-``2,047 - TIMEOUT`` units at once. ``now`` must also advance by fewer than
-2,048 units during one pass. A close record that finds an entry before the
-sweep has closed it closes the entry as usual, stale or not. The order is
-therefore free between a close record and the timeout of an entry whose age
-lies between ``TIMEOUT`` and ``TIMEOUT + 2 * EPOCH``: either outcome may
-occur, never both. An entry whose age stays below ``TIMEOUT`` at every value
-of ``now`` until a close record finds it is never timed out.
+checked at least once every ``2 * EPOCH`` units plus the largest step of
+``now``, because a step that starts a pass late moves the whole pass later. A
+stale entry is therefore found by a check before its age exceeds
+``TIMEOUT + 2 * EPOCH`` plus that step, and the check writes the timeout about
+seven cycles later. Software must keep ``TIMEOUT + 2 * EPOCH`` at or below
+2,047, and record timestamps must not step forward by more than
+``2,047 - TIMEOUT - 2 * EPOCH`` units at once (47 units with the reset
+values), so that no age wraps. A larger step can make a stale entry that has
+not been checked yet read as young, and can make the age of the last pass's
+start time read as 0, which puts the next pass off until ``now`` has gone
+round once more. Where traffic pauses, the parser can keep the steps small
+with records of another type, which set ``now`` and change no entry. ``now``
+must also advance by fewer than 2,048 units during one pass. A close record
+that finds an entry before the sweep has closed it closes the entry as usual,
+stale or not. The order is therefore free between a close record and the
+timeout of a stale entry until the check that closes it has written: either
+outcome may occur, never both. An entry whose age stays below ``TIMEOUT`` at
+every value of ``now`` until a close record finds it is never timed out.
 ``TIMEOUT = 0`` turns timeouts off.
 
 Counters and alarms
@@ -343,8 +350,8 @@ Requests that meet
    * - a close that finds its entry in the stash or in flight
      - closes it exactly as in a bucket. The chain for that entry ends.
    * - a close against the timeout of its entry
-     - order free while the entry's age lies between ``TIMEOUT`` and
-       ``TIMEOUT + 2 * EPOCH``, with exactly one outcome either way
+     - order free while the entry is stale and the check that closes it has
+       not written (Timeouts), with exactly one outcome either way
    * - two outcomes for one counter word
      - both are counted. Each failure update checks the counts that include
        every earlier outcome, so alarms follow the order of the outcomes.

@@ -190,8 +190,9 @@ Sweep step. A visit reads one bucket and closes each stale entry in it (up to
 two timeouts). Buckets are visited from way 0 bucket 0 to way 1 bucket 1023,
 then the eight stash slots are checked, one per step. A visit that finds
 nothing stale writes nothing. Checking every moved entry at the move keeps the
-checks of an entry at most two epochs apart, even when a chain step or a
-retry carries it into a bucket that the current pass has already visited.
+checks of an entry at most two epochs and the largest step of ``now`` apart,
+even when a chain step or a retry carries it into a bucket that the current
+pass has already visited.
 
 Outcome queue. The queue holds eight outcomes. Events make at most one
 outcome per frame, pushed in slot C, and background work at most two per
