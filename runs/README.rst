@@ -308,9 +308,9 @@ whose scripts and RTL the run used.
      - 0 (router); 23 M3.S.6 (sign-off deck)
      - 7,751.6
      - ``release_1_4.rst``
-   * - release 1.5 run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on clean clones of d52829d (layout) and a1f5682 (sign-off, same build)
+   * - release 1.5 run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on clean clones of d52829d (layout), a1f5682 and 778fbda (sign-off and the tail, same build); ``--release`` on 778fbda
      - a1f5682
-     - sign-off, SIGNOFF PASS (27 passed); trunk report FAIL (pending)
+     - sign-off, SIGNOFF PASS (27 passed), ``--release`` SIGNOFF PASS (28 passed); trunk report FAIL (pending)
      - +138.3
      - 0
      - +7.4 at FF (sign-off)

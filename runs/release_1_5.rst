@@ -17,10 +17,9 @@ documents. Its testbench still held the old held-move test, which fails on
 the repaired RTL, so the run was stopped as its signoff step began, and one
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of a1f5682
 then ran on the same build. It found every stage's inputs unchanged (each
-stage prints "inputs unchanged" with its digest), so it ran the signoff
-command, the own checks and their bad inputs, the view read-back, the
-buffer report, the timing reports, the workload power and the pictures on
-that layout, from 08:55. The signoff command ended at 10:22.
+stage prints "inputs unchanged" with its digest), so from 08:55 it ran the
+signoff command, which ended at 10:22, and the own checks and their bad
+inputs on that layout (Verdicts, below).
 
 Stage times: synthesis to grid 7 min, placement 12 min, clock tree 6 min,
 routing 1 h 47 min (detailed route 1 h 16 min, 0 violations; the machine
@@ -53,17 +52,71 @@ sign-off limits beside it (``signoff lock`` passes in the working tree), and
 comparing them. Of the own checks, only the trunk report fails, as in
 release 1.3 (below).
 
-``make signoff`` had not ended when this record was written. Its bad
-inputs run one after another, and the trunk report's is a full detailed
-route of the design with default layers. By 10:59 every bad input (scan
-shift, four-state, clocks, trunk, figures, IR drop and views) had failed its
-check as it must, and the recipe's view read-back had passed. The timing
-reports, the views' comparison with them and the workload power come after
-those, so the comparison was also run beside the recipe with its commands
-into scratch folders (``runs/reports/release_1_5_check_views_summary.txt``):
-the models are within 3.38 ps of the flat timing at all 56 port comparisons
-(5 ps bar), and the views' flat timing equals ``make reports``. The workload
-power of this build is not recorded.
+The first ``make signoff`` on a1f5682 ended with the machine before its
+tail. By 10:59 every bad input (scan shift, four-state, clocks, trunk,
+figures, IR drop and views) had failed its check as it must, and the
+recipe's view read-back had passed. The tail (timing reports, the views'
+comparison with them, the workload power and the pictures) was completed by
+one more ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone
+of 778fbda, whose RTL, flow, constraints and testbench equal a1f5682's, on
+the same build, from 11:58 to 14:31. Every stage again printed "inputs
+unchanged". Its signoff command gave the same verdict (SIGNOFF PASS, 27
+passed, ``routing`` 7,741 s on a loaded machine) and wrote a
+``runs/signoff.csv`` equal byte for byte to the committed one. ``make
+signoff`` ended with "signoff: command and own checks done, status 1", the
+status coming from the trunk report alone, as in release 1.3.
+
+``signoff run signoff/gemlik_ct.toml -D stage=7_eco --release -j 6 --out
+build/signoff_release`` ran on the same build beside it, from a clean clone
+of 778fbda, from 12:02 to 13:56, and compared the figures with the committed
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5504 s
+   PASS  mutants      2 of 2 items passed, 5988 s
+   PASS  routing      6 of 6 items passed, 6838 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gemlik_ct: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The view read-back compared the views' flat timing with ``make reports``
+and found them equal (``func`` at ``SS_EOL``: setup 138.31 ps, hold
+29.07 ps; ``func`` at ``FF``: setup 356.21 ps, hold 7.36 ps). The models are
+within 3.38 ps of the flat timing at all 56 port comparisons against the
+5 ps bar (``runs/reports/release_1_5_check_views_summary.txt``).
+
+Workload power (``make power``, ``7_eco`` with sign-off's parasitics of
+each corner, the testbench's sustained workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - ``TT``
+     - ``SS_EOL``
+   * - flops
+     - 4.19
+     - 3.61
+   * - other logic
+     - 11.13
+     - 9.58
+   * - clock tree
+     - 5.87
+     - 5.71
+   * - ten SRAM macros (typical view, estimate)
+     - 25.38
+     - 25.38
+   * - block (estimate)
+     - 46.57
+     - 44.28
+   * - leakage in it
+     - 1.43
+     - 2.41
+
+With that activity and 3 mW in every macro, the own IR check read 0.390%
+(2.45 mV) on ``VDD`` and 0.380% (2.38 mV) on ``VSS`` (release 1.3: 0.39% and
+0.37%).
 
 Buffers by origin (``make buffer_report``, ``7_eco_buffers.rpt``): slew
 repair during placement 5,461, hold 2,550, routing-stage long wires 1,274
@@ -211,9 +264,8 @@ the list is locked. The fifth attempt met it on the release 1.4 run's
 layout, which failed sign-off on the trunk's M5 minimum area and corner
 spacing (``trunk_access.rst``), and those two faults are still open.
 
-``signoff run --release`` was not run on this build, because the routing
-check alone takes about an hour. Sign-off's DRC ran on its default draw of
-windows.
+Sign-off's DRC ran on its default draw of windows, in the release run as
+well.
 
 Weaknesses kept from release 1.3: hold at ``FF`` rests on the ECO round
 (7.36 ps before it, in the flow's extraction), the placement stage calls

@@ -35,10 +35,15 @@ was built by `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone
 of d52829d, which has the same RTL and flow, and `make signoff THREADS=8
 SIGNOFF_ARGS=--record` on a clean clone of a1f5682 then ran the signoff
 command and every own check on that build, every stage's inputs unchanged
-(record in `runs/release_1_5.rst`). It gave SIGNOFF PASS with 27 checks passed. Every own
+(record in `runs/release_1_5.rst`). It gave SIGNOFF PASS with 27 checks
+passed. One more `make signoff` of the same kind on a clean clone of
+778fbda (same RTL, flow and testbench) ran the whole recipe to its end on
+that build: the same verdict, the same `runs/signoff.csv`, and the timing
+reports, the views' comparison with them and the workload power. `signoff
+run --release` on the build gave SIGNOFF PASS with 28 passed. Every own
 check passed apart from the trunk report, and every own check's bad input
 failed its check as it must. Every figure in the tables below comes from
-that run unless marked, and `runs/signoff.csv` holds its figures.
+those runs unless marked, and `runs/signoff.csv` holds their figures.
 
 The flow is release 1.3's. The fifth trunk attempt's steps (access places
 in the tree stage, the trunk wired on M6 and M7 ahead of the other nets and
@@ -66,7 +71,7 @@ standard cells. It is rebuilt from its tag.
 
 | figure | release 1.3 (077831e) | release 1.5 (a1f5682) | met |
 |---|---|---|---|
-| `signoff run` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 27 passed; `--release` not run | yes |
+| `signoff run` | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | yes |
 | standard cells (taps and fill excluded) | 49,794: 24,162 logic, 8,274 flops, 16,332 buffers and inverters, 1,026 clock cells | 49,882: 24,182 logic, 8,276 flops, 16,393 buffers and inverters, 1,031 clock cells (design figures) | yes, at most 50,000 |
 | setup WNS at `SS_EOL`, `func` | +143.0 ps (`TT` +310.0, `FF` +362.8; `shift` +930.0, +997.1, +1,028.3) | +138.3 ps (`TT` +302.3, `FF` +356.2; `shift` +899.7, +975.2, +1,011.0; TNS 0; sign-off) | yes, at least +31.0 |
 | hold WNS at `FF`, both modes | +6.4 ps (`SS_EOL` +28.5, `TT` +15.2) | +7.4 ps (7.365; `SS_EOL` +29.1, `TT` +15.2; TNS 0; sign-off) | yes, at least +5.3 |
@@ -112,11 +117,12 @@ Release 1.5's figures against the specification:
 | scan shift through all eight chains, four-state simulation | pass | pass (own checks) | yes |
 | hand-off views read back | every view reads, models match the flat timing | every view reads back; the late and early Liberty models are within 3.4 ps of the flat timing at all 56 port comparisons, against a 5 ps bar, and the views' flat timing equals `make reports` (own check, run beside `make signoff` into a scratch folder, `runs/reports/release_1_5_check_views_summary.txt`) | yes |
 
-In the release 1.3 run, power from the bench's sustained workload (`make
-power`, release database and sign-off's parasitics) was 46.5 mW at `TT` and 44.2 mW at `SS_EOL`, of
-which 25.4 mW was the ten macros, an estimate from their typical-only view.
-With that activity and 3 mW in every macro, the own IR check read 0.39% on
-VDD and 0.37% on VSS.
+In the release 1.5 run, power from the bench's sustained workload (`make
+power`, release database and sign-off's parasitics) was 46.6 mW at `TT` and
+44.3 mW at `SS_EOL` (release 1.3: 46.5 and 44.2 mW), of which 25.4 mW was
+the ten macros, an estimate from their typical-only view. With that
+activity and 3 mW in every macro, the own IR check read 0.39% on VDD and
+0.38% on VSS.
 
 ## Layout of the repository
 
