@@ -63,8 +63,14 @@ the same build, from 11:58 to 14:31. Every stage again printed "inputs
 unchanged". Its signoff command gave the same verdict (SIGNOFF PASS, 27
 passed, ``routing`` 7,741 s on a loaded machine) and wrote a
 ``runs/signoff.csv`` equal byte for byte to the committed one. ``make
-signoff`` ended with "signoff: command and own checks done, status 1", the
-status coming from the trunk report alone, as in release 1.3.
+signoff`` ended with "signoff: command and own checks done, status 1". The
+status comes from the trunk report, as in release 1.3, and from the trunk
+report's bad input, a full detailed route with default layers, which the
+kernel killed for want of memory after about 16 minutes ("make[1]: ***
+[tests/own_checks.mk:105: case_trunk] Killed"), while a trial route of the
+trunk-first flow and the ``--release`` run shared the machine. That bad
+input had failed its check as it must in the first run on a1f5682. Every
+other bad input failed its check again.
 
 ``signoff run signoff/gemlik_ct.toml -D stage=7_eco --release -j 6 --out
 build/signoff_release`` ran on the same build beside it, from a clean clone

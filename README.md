@@ -42,7 +42,8 @@ that build: the same verdict, the same `runs/signoff.csv`, and the timing
 reports, the views' comparison with them and the workload power. `signoff
 run --release` on the build gave SIGNOFF PASS with 28 passed. Every own
 check passed apart from the trunk report, and every own check's bad input
-failed its check as it must. Every figure in the tables below comes from
+failed its check as it must in the first of those runs (in the second, the
+trunk report's bad input was killed for want of memory). Every figure in the tables below comes from
 those runs unless marked, and `runs/signoff.csv` holds their figures.
 
 The flow is release 1.3's. The fifth trunk attempt's steps (access places
