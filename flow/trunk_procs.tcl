@@ -253,6 +253,24 @@ proc landing_piece {landing} {
   return [list [expr {$x - $half}] [expr {$y - $width / 2}] [expr {$x + $half}] [expr {$y + $width / 2}]]
 }
 
+# The M5 piece of minimum area at a stack's landing. The VIA56's M5 box
+# alone is under the layer's minimum area (0.024 by 0.054 um), and nothing
+# else patches it once the stacks session's port is gone, so the piece runs
+# along the landing's M5 track from the far side of the landing towards the
+# pin, inside the column that the access place keeps clear.
+proc landing_patch {landing pin_y} {
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set m5 [$tech findLayer M5]
+  lassign $landing x0 y0 x1 y1
+  set width [expr {$x1 - $x0}]
+  set length [expr {max($y1 - $y0, int(ceil(double([$m5 getArea]) * $dbu * $dbu / $width)))}]
+  if {$pin_y < ($y0 + $y1) / 2} {
+    return [list $x0 [expr {$y1 - $length}] $x1 $y1]
+  }
+  return [list $x0 $y0 $x1 [expr {$y0 + $length}]]
+}
+
 # The trunk nets' wiring from the two sessions: each pin's stack
 # (stacks.def, with stacks_map.txt naming the trunk net of each stack) and
 # the net's M6 and M7 wire (trunk.def), encoded as one wire per net in place
@@ -262,11 +280,13 @@ proc install_trunk_wiring {dir} {
   set ::access_rules [access_rules]
   set owner [dict create]
   set landing [dict create]
+  set patch [dict create]
   set channel [open $dir/stacks_map.txt]
   foreach line [split [read $channel] "\n"] {
-    if {[llength $line] == 8} {
+    if {[llength $line] == 12} {
       dict set owner [lindex $line 0] [lindex $line 1]
       dict set landing [lindex $line 0] [lrange $line 4 7]
+      dict set patch [lindex $line 0] [lrange $line 8 11]
     }
   }
   close $channel
@@ -281,6 +301,8 @@ proc install_trunk_wiring {dir} {
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
     lassign [landing_piece [dict get $landing $stack]] px0 py0 px1 py1
+    lassign [dict get $patch $stack] mx0 my0 mx1 my1
+    lappend statements [list M5 1 [list [list point $x $my0 0] [list point $x $my1 0]]]
     lappend statements [list M5 1 [list [list point $x $y] [list via VIA56]]]
     lappend statements [list M6 1 [list [list point $px0 $y 0] [list point $px1 $y 0]]]
     dict lappend parts [dict get $owner $stack] $statements

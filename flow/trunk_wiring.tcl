@@ -237,14 +237,15 @@ if {$step eq "stacks"} {
     }
     take_access_place $place ::stack_ports
     set chosen [landing_of $place]
+    set patch [landing_patch $chosen [expr {([$box yMin] + [$box yMax]) / 2}]]
     set name gct_stack_$index
     set stack [odb::dbNet_create $block $name]
     $stack setSigType CLOCK
     $iterm disconnect
     $iterm connect $stack
-    make_port $stack $name [list $chosen] $m5
+    make_port $stack $name [list $patch] $m5
     lappend stack_nets $stack
-    dict set header $name "$net_name $inst_name $pin_name"
+    dict set header $name "$net_name $inst_name $pin_name $chosen $patch"
     incr index
   }
   utl::info FLW 153 "[llength $stack_nets] stack ports, [llength $unplaced] of them beyond pin access"
@@ -280,10 +281,8 @@ if {$step eq "stacks"} {
   write_db $work_dir/stacks.odb
   write_def $work_dir/stacks.def
   set channel [open $work_dir/stacks_map.txt w]
-  dict for {name owner} $header {
-    set stack [$block findNet $name]
-    set box [lindex [[lindex [[lindex [$stack getBTerms] 0] getBPins] 0] getBoxes] 0]
-    puts $channel "$name $owner [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  dict for {name entry} $header {
+    puts $channel "$name $entry"
   }
   close $channel
   set channel [open $work_dir/stacks_status.txt w]
@@ -301,7 +300,7 @@ if {$step eq "stacks"} {
   set landings [dict create]
   set channel [open $work_dir/stacks_map.txt]
   foreach line [split [read $channel] "\n"] {
-    if {[llength $line] == 8} {
+    if {[llength $line] == 12} {
       dict lappend landings [lindex $line 1] [list [landing_piece [lrange $line 4 7]]]
     }
   }

@@ -590,3 +590,158 @@ release record describes):
 
 So the trunk criterion is met on a routed layout, but not yet on one that
 passes sign-off, and ``trunk_layers`` stays in ``signoff/pending``.
+
+Sixth attempt: M5 landing pieces and the spacing beside the held trunk
+---------------------------------------------------------------------
+
+The fifth attempt left two faults of the trunk wiring that only sign-off
+saw: M5 pieces under the minimum area at the stacks' landings, and corner
+spacing between held trunk shapes and signal wires. This attempt fixes the
+first in the flow and studies the second on a routed layout.
+
+M5 landing pieces. A stack's last via lands on the M5 box of a VIA56,
+0.024 by 0.054 um, under M5's minimum area of 0.002 um2, and in the stacks
+session the port made up the area, so the router added no patch. The
+stacks session now makes each port the M5 piece of minimum area at the
+landing (``landing_patch``, 0.024 by 0.084 um, running from the far side of
+the landing towards the pin, inside the column that the access place keeps
+clear), and the routing stage writes that piece into the trunk net's wire
+with the VIA56 and the M6 piece. ``stacks_map.txt`` carries the piece beside
+the landing.
+
+Trial t6
+~~~~~~~~
+
+t6 ran ``make route TRUNK_FIRST=1 THREADS=8`` and ``make finish`` on a clean
+clone of 2d3d85e with the landing pieces as uncommitted changes (committed
+in the same form afterwards), on a build copied from release 1.5's up to
+placement, so synthesis to placement were "inputs unchanged" and the tree
+and routing stages ran on release 1.5's placement. It ran from 12:21 to
+14:51 beside the release 1.5 sign-off runs, which slowed its detailed route
+(iteration 0 alone took 20 min). The routing stage logged::
+
+   [INFO FLW-0168] 1004 tree cells with trunk pins: 125 moved along their rows to give each trunk pin an access place
+   [INFO FLW-0153] 1192 stack ports, 0 of them beyond pin access
+   [INFO FLW-0154] stacks routed: 0 violations
+   [WARNING FLW-0170] u_table.g_bank\[4\].u_data_gate.u_icg_clone_6/CLK: its stack runs below M6 beyond pin access
+   [WARNING FLW-0170] u_table.u_bg_gate.u_icg_clone_16/CLK: its stack runs below M6 beyond pin access
+   [INFO FLW-0156] trunk routed on M6 and M7: 0 violations
+   [INFO FLW-0162] trunk wiring installed on 189 of 189 trunk nets
+   [INFO FLW-0163] trunk held through the detailed route: 0 nets changed ()
+   [INFO FLW-0088] 1 trunk nets with a via or a wire middle below M6 beyond pin access: clk_tap_south_2_1_0_net
+   [INFO FLW-0084] detailed route: 0 violations left, in 5_route_drc.rpt
+
+The trunk report on t6's ``6_final`` (no ECO round was run)::
+
+   Total below M6 beyond pin access: 0.11 um of wire and 4 vias, on 1 of 189 trunk nets
+   trunk_report: FAIL 0.11 um and 4 vias below M6 beyond pin access on 1 of 189 nets
+
+against 311.81 um and 1,349 vias on 181 nets in release 1.5. The one net is
+``clk_tap_south_2_1_0_net``: a stack near (120.35, 58.86) um runs 0.025 um
+past pin access on M3 and M5 with two vias, and two short M4 steps add the
+rest. The stacks session placed every port within pin
+access, and the router still ended two stacks outside it, one more than in
+the release 1.4 run.
+
+Corner spacing beside the held trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gemlik_ct.toml -D stage=6_final --only drc,routing -j 6
+--out build/signoff_t6`` on t6::
+
+   FAIL  drc          3 of 5 items passed, 2855 s
+           fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (157.80, 110.10) in gemlik_ct, (123.50, 85.26) in gemlik_ct; stock blocks have none
+           fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (6.79, 95.66) in gemlik_ct, (6.83, 135.64) in gemlik_ct, (72.82, 67.09) in gemlik_ct and 12 more; stock blocks have none
+           note: the deck ran on 87 of the die's 432 windows; --seed draws others
+
+and the routing check::
+
+   FAIL  routing      5 of 9 items passed, 5817 s
+           fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _23961_ and clk_tap_north_3_1_0_net at 157.797 110.097 um, ...
+           fail rules/Corner_Spacing/M3: 26 in .../routing/violations.txt: _07622_ and clk_trunk_rib_north_4_0_net at 198.315 90.801 um, ...
+           fail rules/Corner_Spacing/M4: 3 in .../routing/violations.txt: _22333_ and clk_tap_north_0_0_1_net at 6.239 95.940 um, ...
+           fail rules/Corner_Spacing/M5: 1 in .../routing/violations.txt: _16194_ and clk_tap_north_1_1_1_net at 74.388 103.385 um
+   SIGNOFF FAIL gemlik_ct (not signed off): 0 passed; failed: routing, drc; not run: ...
+
+The routing check found no M5 piece under the minimum area, where the
+release 1.4 layout had 335, so the landing pieces cure that fault. What is
+left is corner spacing, 33 items on M2 to M5, every one between a trunk net
+and a signal net.
+
+The finishing stage's run of the router's own checker
+(``6_final_drc.rpt``) holds 506 markers, against 470 on release 1.5's
+layout. Of them, 35 lie between a trunk net and a signal net on M2 to M5:
+31 of corner spacing (4 on M2, 27 on M3, 3 on M4, 1 on M5) and 4 of the
+end-of-line and spacing rules. Each of the 17 corner-spacing faults that
+sign-off's deck found in its windows lies on one of those markers, within
+0.03 um of its centre, and every one is between a trunk net (a tap, or one
+rib) and a signal net, for example ``net46781`` and
+``clk_tap_north_0_0_1_net`` at (6.79, 95.66) um. A typical marker is 18 by
+8 nm on M3: the end of a signal wire on the next track stands 8 nm past
+the end of a held stack piece, 19.7 nm corner to corner against 20 nm. The
+router keeps its corner rule between its own wires but not against the
+held special wires, and its checker sees the faults once the trunk is
+released, so the checker can find every spot to repair.
+
+Spacing repair (scratch)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/trials/trunk_spacing_repair.tcl`` runs on a copy of t6's
+``5_route.odb``: it reads the trunk's routing statements from DEF, runs the
+router's checker in a session of its own (a ``detailed_route`` after
+``drt::check_drc`` in one session stopped with ``DRT-0049``), and for each
+marker between the trunk and a signal net puts an obstruction over the
+marker and clears the signal net's wire. It then holds the trunk as the
+routing stage does, runs the detailed router, releases the trunk and takes
+the obstructions away, for up to three rounds. Its first round put 35
+obstructions down and cleared 29 signal nets. The first run of that route
+stopped with ``DRT-1231`` (``u_displace.bg_entry[33]_reg/SE`` has no access
+point, away from every marker), as an ECO route on a routed block can; the
+script now clears such a pin's net as well and routes again.
+
+The second run of the round's route passed pin access and ended after its
+optimization iterations with 95 router violations, level from one
+iteration to the next: 53 shorts, 33 end-of-line keep-outs, 3 end-of-line
+spacings, 3 metal spacings and 3 cut spacings, most of them between the
+cleared signal nets and their neighbours (for example ``net46781`` against
+``in1_data[52]``) and one against an obstruction. The repair as written
+therefore makes the layout worse, and it was stopped there. The obstruction
+over a marker also takes the track that the cleared net's pin access
+needs, and 29 nets cleared at once in crowded pin areas did not find
+another way. The next step is to leave the signal nets' wires in place and
+move only the held trunk piece's line end or corner out of the marker (the
+stacks are drawn by the router in a session of their own, where a keep-out
+of the corner spacing around each stack piece costs no signal track), or
+to route the stacks session with the signal nets' pins as obstructions
+grown by the corner spacing.
+
+Sixth attempt's figures against release 1.5, both on release 1.5's
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (``7_eco``)
+     - t6 (``6_final``, no ECO round)
+   * - trunk below M6 beyond pin access
+     - 311.81 um, 1,349 vias, 181 of 189 nets
+     - 0.11 um, 4 vias, 1 of 189 nets
+   * - sign-off ``routing``
+     - pass
+     - 33 corner spacing items beside the trunk (M2 3, M3 26, M4 3, M5 1), no M5 area item
+   * - sign-off ``drc`` (87 of 432 windows)
+     - pass
+     - 17 corner spacing faults (M2.S.6 2, M3.S.6 15)
+   * - router checker markers, all, and trunk to signal net
+     - 470, 2
+     - 506, 35
+   * - router violations after the detailed route
+     - 0
+     - 0
+
+Not run on t6: the ECO round, the views, timing and clock reports, and the
+rest of sign-off. The landing pieces are committed in
+``flow/trunk_procs.tcl`` and ``flow/trunk_wiring.tcl``, behind
+``TRUNK_FIRST=1``, which no release runs. The spacing repair stays in
+``runs/trials/``, outside the flow, since it failed.

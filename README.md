@@ -53,9 +53,18 @@ held through the route, `runs/trunk_access.rst`) stay in the tree behind
 in the release 1.4 run at commit 2acd875 (`runs/release_1_4.rst`), which
 met the trunk criterion on its layout (0.00 um and 0 vias below M6 beyond
 pin access) but failed sign-off, so release 1.4 was not made. Its open
-stack and scan-enable transitions were fixed afterwards. Its trunk M5
-pieces under the minimum area and its corner spacing to the held trunk are
-still open, so `TRUNK_FIRST=1` is expected to fail sign-off on them.
+stack and scan-enable transitions were fixed afterwards. In the sixth
+attempt (`runs/trunk_access.rst`, trial t6 on release 1.5's placement) the
+stacks now end on an M5 piece of the minimum area, and sign-off's routing
+check found no M5 area fault on that layout, where release 1.4 had 335. The
+trunk report read 0.11 um and 4 vias below M6 beyond pin access on 1 of 189
+nets. The corner spacing between the held trunk and signal wires is still
+open (sign-off's routing check: 33 items on M2 to M5, all beside the
+trunk), so `TRUNK_FIRST=1` is expected to fail sign-off on it. The
+router's own checker marks every one of those spots. A repair that routes
+the signal nets there again with obstructions over the markers was tried in
+a scratch session (`runs/trials/trunk_spacing_repair.tcl`) and left 95
+router violations, so it is not in the flow.
 
 Release 1.5's trunk row is not met: 311.81 um of wire and 1,349 vias below
 M6 beyond pin access on 181 of the 189 trunk nets (release 1.3: 301.85 um,
