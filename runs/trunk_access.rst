@@ -740,6 +740,13 @@ placement:
      - 0
      - 0
 
+The trunk picture of t6's ``6_final`` is ``runs/images/trunk_t6.png`` (red:
+below M6 beyond pin access), and the sign-off and trunk report lines are in
+``runs/reports/trunk_t6_excerpt.txt``.
+
+.. image:: images/trunk_t6.png
+   :width: 600
+
 Not run on t6: the ECO round, the views, timing and clock reports, and the
 rest of sign-off. The landing pieces are committed in
 ``flow/trunk_procs.tcl`` and ``flow/trunk_wiring.tcl``, behind
