@@ -702,18 +702,25 @@ script now clears such a pin's net as well and routes again.
 The second run of the round's route passed pin access and ended after its
 optimization iterations with 95 router violations, level from one
 iteration to the next: 53 shorts, 33 end-of-line keep-outs, 3 end-of-line
-spacings, 3 metal spacings and 3 cut spacings, most of them between the
-cleared signal nets and their neighbours (for example ``net46781`` against
-``in1_data[52]``) and one against an obstruction. The repair as written
-therefore makes the layout worse, and it was stopped there. The obstruction
-over a marker also takes the track that the cleared net's pin access
-needs, and 29 nets cleared at once in crowded pin areas did not find
-another way. The next step is to leave the signal nets' wires in place and
-move only the held trunk piece's line end or corner out of the marker (the
-stacks are drawn by the router in a session of their own, where a keep-out
-of the corner spacing around each stack piece costs no signal track), or
-to route the stacks session with the signal nets' pins as obstructions
-grown by the corner spacing.
+spacings, 3 metal spacings and 3 cut spacings, most of them between a
+cleared signal net and its neighbours (for example ``net46781`` against
+``in1_data[52]``) and one against an obstruction. The router's checker,
+run on the released layout before round 1, then found 474 markers in all
+(506 before the round), 64 of them corner spacing (95 before), only 3
+between the trunk and a signal net (35 before), and one short, the same one
+as before the round. The two readings disagree: the checker does not judge
+connectivity, so cleared nets that the router left open or partly routed
+would not show in it. Connectivity and sign-off were not checked on the
+repaired layout, and the session was stopped in round 1's route. So the
+markers show the way, and the open question is whether the router can
+route the cleared nets cleanly. The obstruction over a marker also takes
+the track that a cleared net's pin access may need, and clearing 29 nets at
+once in crowded pin areas may be the cause. The next step is to clear one
+net a marker with an obstruction the size of the marker's corner gap only,
+check connectivity after the round, or to keep the signal nets and move the
+held trunk piece's line end instead (the stacks are drawn in a session of
+their own, where a keep-out of the corner spacing around each stack piece
+costs no signal track).
 
 Sixth attempt's figures against release 1.5, both on release 1.5's
 placement:
@@ -751,4 +758,5 @@ Not run on t6: the ECO round, the views, timing and clock reports, and the
 rest of sign-off. The landing pieces are committed in
 ``flow/trunk_procs.tcl`` and ``flow/trunk_wiring.tcl``, behind
 ``TRUNK_FIRST=1``, which no release runs. The spacing repair stays in
-``runs/trials/``, outside the flow, since it failed.
+``runs/trials/``, outside the flow, since its one round left the router
+with 95 violations and was not judged further.

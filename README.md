@@ -63,8 +63,10 @@ open (sign-off's routing check: 33 items on M2 to M5, all beside the
 trunk), so `TRUNK_FIRST=1` is expected to fail sign-off on it. The
 router's own checker marks every one of those spots. A repair that routes
 the signal nets there again with obstructions over the markers was tried in
-a scratch session (`runs/trials/trunk_spacing_repair.tcl`) and left 95
-router violations, so it is not in the flow.
+a scratch session (`runs/trials/trunk_spacing_repair.tcl`). After one round
+the checker found 3 such markers where there had been 35, but the router
+ended that round with 95 violations and the result was not checked further,
+so the repair is not in the flow.
 
 Release 1.5's trunk row is not met: 311.81 um of wire and 1,349 vias below
 M6 beyond pin access on 181 of the 189 trunk nets (release 1.3: 301.85 um,
